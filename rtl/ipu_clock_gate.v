@@ -1,0 +1,19 @@
+// ==========================================================================
+// ipu_clock_gate.v : integrated clock gate wrapper
+// ==========================================================================
+
+module ipu_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,27 @@
+// ==========================================================================
+// fakeram7_64x28.v : behavioural model of the 64x28 SRAM macro
+// ==========================================================================
+
+module fakeram7_64x28 (
+  output reg [27:0] rd_out,
+  input      [5:0] addr_in,
+  input              we_in,
+  input      [27:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [27:0] mem [0:63];
+
+  // The output changes only on a read and holds otherwise. A write returns
+  // no data, so logic that uses rd_out after a write cycle is caught here.
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
