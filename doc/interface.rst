@@ -121,10 +121,10 @@ reset and grows by one for each slot that is freed in a cycle:
   fourth cycle after its cycle on the ``lk_`` pins.
 
 Both can happen in one cycle for one VC, and both are counted. In every cycle
-in which a VC's count is not zero and credit return is enabled, the count
-falls by one and ``lk_credit[v]`` is 1 in the next cycle. A credit therefore
-reaches the pins one cycle after its slot is freed, at the earliest, and the
-count never loses a slot. Credit return is enabled from cycle R+19 (section
+in which credit return is enabled and a VC's count, with the slots freed in
+that cycle added, is not zero, the count falls by one and ``lk_credit[v]`` is
+1 in the next cycle. A credit therefore reaches the pins one cycle after its
+slot is freed, at the earliest, and the count never loses a slot. Credit return is enabled from cycle R+19 (section
 9), so the 128 initial credits of each VC are on the pins in cycles R+20 to
 R+147.
 
@@ -347,7 +347,8 @@ after it.
 The link layer's credit counters must be cleared by a reset that is active
 whenever ``rst_n`` is 0 and that ends no later than cycle *R* + 16. The link
 layer then holds no credits when the first credit returns, and sees all of
-them.
+them. The link layer must never reset its credit counters while ``rst_n``
+stays 1, because the tile would keep the slots that those credits stand for.
 
 10. Crossbar side
 =================

@@ -19,7 +19,7 @@ module ipu_table_sram #(
   wire macro_ce = ce & ~scan_en;
 
   generate
-    if (DEPTH_BITS == 8 && WIDTH == 32) begin : group
+    if (DEPTH_BITS == 8 && WIDTH == 32) begin : group_table
       fakeram7_256x32 u_macro (
         .clk     (clk),
         .ce_in   (macro_ce),
@@ -28,7 +28,7 @@ module ipu_table_sram #(
         .wd_in   (wdata),
         .rd_out  (rdata)
       );
-    end else begin : local
+    end else begin : local_table
       fakeram7_64x28 u_macro (
         .clk     (clk),
         .ce_in   (macro_ce),

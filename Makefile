@@ -1,0 +1,86 @@
+# ==========================================================================
+# Makefile : build stages of the ipu tile
+# ==========================================================================
+
+DESIGN  := ipu
+BUILD   := build/$(DESIGN)
+THREADS ?= 4
+NONMIN_CANDIDATES ?=
+
+export BUILD_DIR := $(BUILD)
+export THREADS
+export NONMIN_CANDIDATES
+
+STAMP    := scripts/stamp.sh
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# RTL as listed in the design description, else every file in rtl/
+DESIGN_FILES := $(shell jq -r '.files[]' design.json 2>/dev/null)
+ifeq ($(strip $(DESIGN_FILES)),)
+DESIGN_FILES := $(sort $(wildcard rtl/*.v))
+endif
+export DESIGN_FILES
+
+SETTINGS    := flow/common.tcl
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+.PHONY: all synth floorplan pdn place clean FORCE
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+all: place
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.stamp: FORCE
+	@$(STAMP) $@ $(DESIGN_FILES) flow/synth.tcl $(SETTINGS) \
+	  -- "NONMIN_CANDIDATES=$(NONMIN_CANDIDATES)" "$$(yosys -V)"
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	@mkdir -p $(BUILD)/logs
+	TMPDIR=/tmp yosys -q -l $(BUILD)/logs/synth.log -c flow/synth.tcl
+
+# --------------------------------------------------------------------------
+# Floorplan, power grid and placement
+# --------------------------------------------------------------------------
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl $(wildcard flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl)
+PDN_SCRIPTS       := flow/pdn.tcl
+PLACE_SCRIPTS     := flow/place.tcl $(wildcard flow/scan_stitch.tcl)
+
+floorplan: $(BUILD)/1_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
+	@$(STAMP) $@ $(BUILD)/synth.v $(FLOORPLAN_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) -- "$$(openroad -version)"
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.stamp
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/pdn.stamp: $(BUILD)/1_floorplan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/1_floorplan.odb $(PDN_SCRIPTS) $(SETTINGS) -- "$$(openroad -version)"
+
+$(BUILD)/2_pdn.odb: $(BUILD)/pdn.stamp
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) -log $(BUILD)/logs/pdn.log flow/pdn.tcl
+
+$(BUILD)/place.stamp: $(BUILD)/2_pdn.odb FORCE
+	@$(STAMP) $@ $(BUILD)/2_pdn.odb $(PLACE_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) -- "$$(openroad -version)"
+
+$(BUILD)/3_place.odb: $(BUILD)/place.stamp
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
+
+# --------------------------------------------------------------------------
+# Other targets
+# --------------------------------------------------------------------------
+include $(wildcard mk/*.mk)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,92 @@
+.. ==========================================================================
+.. integration.rst : notes for placing the ipu tile in the switch
+.. ==========================================================================
+
+=======================================
+Planigale-IPU input port: integration
+=======================================
+
+1. Placement in the switch
+==========================
+
+The switch places 64 ``ipu`` tiles, one per port. Each tile is an L whose
+northeast notch holds the port's link layer beside its SerDes. The link
+layer's flits enter on the notch's west edge and its credits leave on the
+notch's south edge. The crossbar, the switch allocator, the clock root and
+the test controller are at the chip centre, so the south edge carries the
+crossbar ports, the clock, the reset and scan. The congestion broadcast
+enters on the west edge. No other edge has pins.
+
+Routing inside the tile uses M1 to M7. M8 and M9 carry power only, and the
+top level may route its own power over the tile on them.
+
+2. Clock and reset
+==================
+
+``clk`` runs at 1.0 GHz in functional mode and at 100 MHz during scan
+shift. Port timing is budgeted against the mean clock arrival at the tile's
+registers, so the top-level clock tree must deliver ``clk`` to the tile's
+pin with the insertion delay that the tile's timing model states.
+
+The reset is synchronous and active low. It must be 0 for at least four
+cycles. The tile's reset must also reset the link layer's credit counters,
+and the link layer must leave reset no later than 16 cycles after ``rst_n``
+rises. The tile returns its first credit 20 cycles after ``rst_n`` rises,
+so the link layer then holds no stale credit and sees every returned one. A
+link layer that leaves reset later loses the initial credits of the tile and
+never sends.
+
+3. Switch allocator
+===================
+
+The allocator must follow the request rule of the interface specification
+(section 10). In short:
+
+* a grant in cycle *n* + 1 answers the request of cycle *n*;
+* when a live request is not granted, the same VC's request in the next
+  cycle is void and must not be granted, and the declined flit is requested
+  again one cycle later;
+* an output VC is reserved from the grant of a packet's head to the grant of
+  its tail, which ``xb_req_tail`` marks, so packets never interleave on one
+  output VC;
+* at most one ``xb_grant`` bit is set in a cycle.
+
+The tile ignores a grant that breaks the first two rules. With a grant in
+every cycle one VC streams at one flit per cycle.
+
+4. Bring-up
+===========
+
+After reset the group and local tables hold undefined values. Software must
+write the registers ``place``, ``ugal`` and ``glist`` and every table entry
+that data packets will use before it sends them, with configuration packets
+addressed to the port. Configuration packets may be sent at any time,
+interleaved with data on other VCs. Their replies are source-routed, so they
+work before any table entry is written.
+
+Nonminimal routing must be enabled only on terminal ports (``terminal`` = 1),
+where packets enter the network. Network ports route minimally and raise the
+VC at every hop, which keeps the network free of deadlock with four VCs.
+
+5. Timing at the boundary
+=========================
+
+The table gives the port budgets of the functional mode, counted from the
+mean clock arrival at the tile's registers. The minimum delay of every input
+is 0 ps. In shift mode every port has 4 ns.
+
+==========================================  ========  =========
+ports                                       kind      budget
+==========================================  ========  =========
+``lk_flit``, ``lk_sb``, ``lk_valid``        input     400 ps
+``rst_n``, ``scan_en``, ``scan_in``         input     400 ps
+``xb_grant``                                input     550 ps
+``cg_data``, ``cg_slot``, ``cg_valid``      input     550 ps
+``lk_credit``, ``scan_out``                 output    400 ps
+``xb_flit``, ``xb_sb``, ``xb_valid``,       output    500 ps
+``xb_req``, ``xb_req_route``,
+``xb_req_tail``
+==========================================  ========  =========
+
+Inputs are budgeted with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a
+10 fF load.

@@ -1,0 +1,278 @@
+.. ==========================================================================
+.. plan.rst : specification of the ipu tile with floorplan and clocking
+.. ==========================================================================
+
+==================================
+Planigale-IPU input port: the plan
+==================================
+
+1. Design
+=========
+
+The ``ipu`` tile is one input port of a 64-port dragonfly switch. It takes one
+256-bit flit per cycle from the port's link layer, stores it in one of four
+virtual channels (VCs) of 128 slots, chooses an output for every head flit
+with a UGAL-style adaptive choice, and sends granted flits to the crossbar.
+The chip places 64 tiles, one per port. This tile is built flat in ASAP7 and
+closed at 1.0 GHz at the SS corner (0.63 V, 100 C).
+
+The route of a head flit is chosen while the flit travels to its bank and is
+written into its header before the bank write. The request to the allocator
+therefore carries a route that was computed before allocation. The ports,
+formats and rules seen from outside are given in the interface
+specification. This document gives the implementation: units, pipeline,
+memories, clocks, floorplan, power and budgets.
+
+2. Units
+========
+
+The RTL has one module per file. SRAMs and clock gates are behind wrappers,
+and the reset pipeline is a unit of its own.
+
+=================  ==============================================================
+unit               function
+=================  ==============================================================
+``ipu_reset``      two reset register stages, internal reset and output block
+``ipu_link_rx``    input register, owed-credit counts and credit return
+``ipu_write_path`` three delay stages, route insertion into head flits
+``ipu_config``     configuration packets, registers, table access, reply flits
+``ipu_route``      table lookup, candidates, costs and the choice, with
+                   ``ipu_congestion`` (broadcast register and view) and
+                   ``ipu_pending`` (pending count per output)
+``ipu_vc_buffer``  eight banks, pointers, staging registers, head and tail flags,
+                   grant to bank enables and the read mux, with
+                   ``ipu_route_queue`` and ``ipu_xbar_if`` (requests, output
+                   register)
+=================  ==============================================================
+
+A queued packet's route must be known before its head is read, because the
+request carries it. The route is therefore kept twice: in the head flit's
+header in the bank, and in the VC's route queue of 128 entries, which is
+pushed when the route is set and popped when the packet's tail is granted.
+
+The size parameter is ``NONMIN_CANDIDATES``, legal from 2 to 4. Each
+candidate adds a 256-to-1 read of the congestion view and a pending-count
+read. The parameter is set from the first synthesis to come nearest 50,000
+cells (section 10).
+
+3. Pipeline and latency
+=======================
+
+The head flit of a packet that finds its VC empty and gets an immediate grant
+moves as follows. Cycle 0 is its cycle on the ``lk_`` pins.
+
+=====  ===================  =========================================  ====================
+cycle  flit                 route unit                                 crossbar side
+=====  ===================  =========================================  ====================
+0      captured in IR
+1      delay stage 1        table read, candidates from the random
+                            register, configuration values sampled
+2      delay stage 2        minimal port and VC, view and pending
+                            reads, base costs
+3      delay stage 3        forwarding, compare, choice, route          request register
+                            register                                   loaded
+4      bank write, route                                               ``xb_req`` on pins
+       in header
+5                                                                      grant at 550 ps
+                                                                       enables the bank
+6      bank read data,
+       read mux, output
+       register
+7                                                                      flit on ``xb_flit``
+=====  ===================  =========================================  ====================
+
+The latency is exactly the 7-cycle limit, so no stage can be added. The choice
+loop closes in cycle 3 alone: a route set in cycle *t* counts in the
+comparison of cycle *t* + 1 by forwarding of the last two route sets, and in
+the pending counters one cycle later.
+
+A write goes to its bank in cycle 4 unless a grant reads that bank in the
+same cycle. The write then goes to the VC's staging register, which drains
+into the bank in the next cycle through a local mux. One staging register per
+VC is enough, because consecutive flits of a VC alternate banks and the read
+of that VC moves to the other bank in the next cycle. The late grant drives
+only the bank ``ce``, ``we`` and the read-versus-write address select. Both
+address values, the write data and the next cycle's read mux select come from
+registers.
+
+4. Memories
+===========
+
+The tile holds ten macros. The kit gives them typical views only, so their
+timing carries a 10% derate and every figure that rests on them is an
+estimate.
+
+==========================  ===============  ==============  =====  ===========================
+instance                    macro            size (um)       count  use
+==========================  ===============  ==============  =====  ===========================
+``u_bank_v{0..3}_{even,odd}``  fakeram7_64x256  33.25 x 46.80   8      flits of VC v, even and odd
+``u_group_table``           fakeram7_256x32  8.36 x 42.00    1      minimal port by group
+``u_local_table``           fakeram7_64x28   14.63 x 6.00    1      minimal port by switch
+==========================  ===============  ==============  =====  ===========================
+
+Read data arrives 218 ps after the clock (240 ps derated). Every input needs
+50 ps of setup and of hold. The kit ships no behavioural model of these
+macros, so models are kept with the testbench.
+
+5. Clocks, reset and test
+=========================
+
+The clocks of the two modes are given below. Both enter on port ``clk``.
+
+==============  ====  =========  ===========================  ===================
+clock           mode  period     uncertainty (setup, hold)    ``scan_en``
+==============  ====  =========  ===========================  ===================
+``core_clk``    func  1000 ps    30 ps, 5 ps                  0 by case analysis
+``shift_clk``   shift 10000 ps   30 ps, 5 ps                  1 by case analysis
+==============  ====  =========  ===========================  ===================
+
+Every cell and net carries a 5% derate, early and late, and the macros 10%.
+
+The reset is synchronous. ``rst_n`` is registered once near its pin and
+fanned out through a second register stage. ``xb_req``, ``xb_valid`` and
+``lk_credit`` are forced low from the first stage, and the initial credits
+are returned 20 cycles after release, so the link layer, which leaves reset
+no later than 16 cycles after release, holds no credit until then.
+
+All flops are scan flops in eight chains, stitched by placement after global
+placement. ASAP7 scan flops have no asynchronous reset and only an inverting
+output, so the chains invert. Clock gates are ICGx1 cells with their test
+enable tied to ``scan_en``. The gated groups are the eight congestion view
+slots, the staging registers, the head and tail flag rows, the route queue
+rows, the delay stages, the configuration registers and the output register.
+Bank and table ``ce`` are forced low while ``scan_en`` is 1.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is an L whose bounding box is 3:2 (width to height). The
+northeast notch, 40% of the width by 50% of the height, belongs to the link
+layer. The L's area is therefore 0.8 of its bounding box. Utilization counts
+standard cells, taps and macros over the L's area and is 53% at RTL freeze.
+
+The first estimate is 8,500 um2 of standard cells with repair and clock
+buffers, and 12,888 um2 of macros. At 53% this needs an L of 40,360 um2, so
+the bounding box is about 276 x 184 um and the notch 110.4 x 92 um. The
+outline is fixed at RTL freeze from the measured area.
+
+6.2 Regions
+-----------
+
+The floorplan follows the flit path from the notch to the south edge.
+Coordinates are in um from the southwest corner of the 276 x 184 outline.
+
+==================  =====================  ===========================================
+region              place                  contents
+==================  =====================  ===========================================
+congestion strip    x 0 to 46              ``cg_`` register, view slots, candidate
+                                           muxes, and at its east side both tables,
+                                           the pending counters and the choice
+bank spine          x 46 to 132.5          banks of VC 0 to 2, one VC per row, even
+                                           column at x 46 (MY), 20 um channel, odd
+                                           column at x 99.25 (R0)
+route column        x 132.5 to 165.6,      input register beside the ``lk_`` pins,
+                    y 46 to 184            delay stages, configuration
+southeast bay       x 189.5 to 276,        banks of VC 3 across a 20 um channel,
+                    y 45.2 to 92           flush with the notch and the east edge
+output strip        x 132.5 to 276,        final read mux, output register, route
+                    y 0 to 45              queues, flags, requests, credits
+==================  =====================  ===========================================
+
+The macro pins lie on one edge, so each bank is turned to face its channel,
+where the VC's staging register and pair read mux sit. The spine's rows start
+flush with the north edge and are 14 um apart, which leaves 15.6 um at its
+south end for the 3-to-1 read mux. Only one 256-bit read bus then crosses to
+the output strip. A bank stands flush with the core edge or at least 14 um
+from it, because shorter rows beside a macro get no taps.
+
+The 256-bit buses turn the inner corner twice: the write bus leaves the input
+register westward into the spine and southward into the bay, and the read bus
+leaves the spine for the south pins. M5 to M7 are free over the macros and
+carry the long bus segments. The table address crosses the spine in cycle 1,
+where there is slack, so the cycle 2 path stays in the congestion strip.
+
+6.3 Pins
+--------
+
+Pins stand on the edges below, in bus order. Pins of vertical edges are on
+M4 and M6, and those of horizontal edges on M5 and M7.
+
+==================================================  ========================
+ports                                               edge
+==================================================  ========================
+``lk_flit``, ``lk_sb``, ``lk_valid``                notch, west (inner) edge
+``lk_credit``                                       notch, south (inner) edge
+``xb_*``, ``clk``, ``rst_n``, ``scan_*``            south edge
+``cg_*``                                            west edge
+==================================================  ========================
+
+The clock pin stands below the spine channel with ``xb_grant`` beside it, so
+the farthest bank enable is about 190 um from the grant pins.
+
+7. Power grid
+=============
+
+The grid uses M1 and M2 rails, straps on M5 and M6, a macro grid on M5 over
+the macros' M4 supply pins, and an M8 and M9 mesh that carries power only.
+Signals use M1 to M7. The static drop must stay within 2.5% of the supply per
+rail, with 4 mW per bank and 1.5 mW per table macro on top of the cells'
+power at the workload. The grid is fed at modelled bump positions on M9, not
+over every top strap, so the drop includes the spreading from each bump.
+
+8. Timing budgets
+=================
+
+The paths below set the floorplan. Times are at SS with 30 ps of setup
+uncertainty.
+
+===========================================  ===================  ====================================
+path                                         budget               limit on the layout
+===========================================  ===================  ====================================
+``xb_grant`` pin to bank ``ce``              1000 - 550 - 30 - 55 banks within about 200 um of the
+                                             = 365 ps             grant pins, one gate of logic
+bank read to output register                 about 700 ps         read buses muxed in the channels
+table read, view read, base cost             about 700 ps         tables, view and cost in the
+                                                                  congestion strip
+choice loop (cycle 3)                        one cycle            forwarding, compare and route
+                                                                  register at the strip's east side
+grant to request and pointer registers       about 400 ps         request logic beside the south pins
+``lk_`` pins to IR, ``cg_`` pins to register 570 ps, 420 ps       registers beside their pins
+output register to ``xb_`` pins              470 ps               output strip beside the south pins
+===========================================  ===================  ====================================
+
+Hold at the macro inputs needs 55 ps plus 5 ps of uncertainty at FF. Hold
+buffers must stay under 8% of cell area, so the banks are clocked slightly
+early within the port-skew window and delay cells fix the rest.
+
+The second revision may change only 4% of the instances with the clock tree
+frozen, and must meet 10 ps of hold uncertainty and 100 ps of data
+transition. The base is therefore repaired with 5 ps of extra hold margin at
+macro inputs and on shift paths, and to about 100 ps of transition on the
+256-bit buses and select trees, while it is signed off at its own 5 ps and
+150 ps.
+
+9. Verification
+===============
+
+The testbench is self-checking and is written from the interface
+specification. Its reference model predicts every output in every cycle:
+flit order and contents, the route of every head, the request sequence,
+credits and replies. Two Murphi models check the link credit protocol and the
+VC buffer pipeline before their RTL (section 9.1). The sign-off command
+checks the bench on the RTL and the netlists, coverage and mutants.
+
+9.1 Protocol models
+-------------------
+
+``make model`` runs the Murphi models with rumur. Their sizes, results and
+what they leave out are recorded with the run records.
+
+10. Size
+========
+
+The cell counts of the first synthesis for each legal value of the size
+parameter are recorded in the run records, and the value nearest 50,000
+cells is built.

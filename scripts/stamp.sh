@@ -1,0 +1,43 @@
+#!/bin/sh
+# ==========================================================================
+# stamp.sh : rewrite a stage stamp when its inputs change
+# ==========================================================================
+#
+# Usage: stamp.sh STAMP FILE... [-- SETTING...]
+#
+# The stamp holds a digest of every file's content and every setting. It is
+# rewritten only when that listing differs, so make redoes a stage after an
+# edit and not after a fresh checkout that leaves the content as it was.
+
+set -eu
+
+stamp=$1
+shift
+
+listing=$(mktemp)
+trap 'rm -f "$listing" "$stamp.new"' EXIT
+
+while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+  if [ ! -f "$1" ]; then
+    echo "stamp.sh: missing input $1" >&2
+    exit 1
+  fi
+  printf '%s  %s\n' "$(sha256sum < "$1" | cut -d' ' -f1)" "$1" >> "$listing"
+  shift
+done
+
+if [ $# -gt 0 ]; then
+  shift
+fi
+for setting in "$@"; do
+  printf 'setting  %s\n' "$setting" >> "$listing"
+done
+
+if [ -f "$stamp" ] && cmp -s "$listing" "$stamp"; then
+  exit 0
+fi
+
+mkdir -p "$(dirname "$stamp")"
+cat "$listing" > "$stamp.new"
+mv "$stamp.new" "$stamp"
+echo "stamp.sh: inputs of $stamp changed"
