@@ -41,7 +41,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 5,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=headrate",

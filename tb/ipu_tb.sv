@@ -1047,7 +1047,7 @@ package ipu_tb_pkg;
       left = SLOTS;
       header = data_header(DEST_EJECT);
       header[19:14] = 6'(blocked);
-      length = random_range(1, 4);
+      length = (style == 0) ? 1 : random_range(1, 4);
       add_packet_with_header(v, length, header, 1'b0);
       left -= length;
       while (left > 0) begin
@@ -1101,6 +1101,20 @@ package ipu_tb_pkg;
       wait_cycles(300);
       decline_pct = 0;
       settle(2000);
+
+      // R1 route queues full, then kept full while every entry is rewritten
+      blocked = 44;
+      blocked_ports[blocked] = 1'b1;
+      reply_block[blocked] = 1'b1;
+      for (int v = 0; v < 4; v++) fill_vc(v, 0, blocked);
+      wait_link_empty(1000);
+      wait_cycles(10);
+      blocked_ports = '0;
+      gen_min_length = 1;
+      gen_max_length = 1;
+      gen_enable = 4'hF;
+      wait_cycles(640);
+      settle(1500);
 
       require(COV_FULL_VC0, 1, "VC 0 full");
       require(COV_FULL_VC1, 1, "VC 1 full");
@@ -1284,6 +1298,23 @@ package ipu_tb_pkg;
     // Run: adaptive (sections 5 and 6)
     // ==========================================================================
 
+    // Moves the choice onto the eight ports of one broadcast slot, so that
+    // every port's pending count and view take part in some run.
+    function void move_pool(int slot, int bias, int threshold, int v);
+      logic [31:0] entry;
+      port_pool.delete();
+      for (int p = 8 * slot; p < 8 * slot + 8; p++) port_pool.push_back(p);
+      cg_slot_enable = 8'(1 << slot);
+      commands.push_back(command(1, 0, 2, ugal_value(bias, threshold)));
+      for (int r = 3; r < 7; r++) commands.push_back(command(1, 0, r, glist_value()));
+      foreach (dest_groups[k]) begin
+        entry = random32();
+        entry[5:0] = 6'(pool_port());
+        commands.push_back(command(1, 1, dest_groups[k], entry));
+      end
+      add_config(v, 1'b0);
+    endfunction
+
     task test_adaptive();
       int sweep_bias [10] = '{0, 1, 0, 2, 0, 1, 3, 0, 1, 0};
       int sweep_threshold [10] = '{0, 2, 6, 1, 10, 4, 0, 8, 1, 3};
@@ -1307,9 +1338,11 @@ package ipu_tb_pkg;
 
       // Terminal port with the choice, pending counts small and then growing
       for (int k = 0; k < 10; k++) begin
-        if (k == 7) decline_pct = 35;
-        set_register(2, ugal_value(sweep_bias[k], sweep_threshold[k]), k % 4, 1'b0);
-        wait_cycles(200);
+        move_pool((k + 1) % 8, sweep_bias[k], sweep_threshold[k], k % 4);
+        decline_pct = 5;
+        wait_cycles(110);
+        decline_pct = 40;
+        wait_cycles(110);
       end
       decline_pct = 10;
 
