@@ -162,7 +162,7 @@ The choice is made only for a head for which ``ugal_enable`` = 1,
 is the minimal one.
 
 The tile has ``NONMIN_CANDIDATES`` = *N* candidates per head (2 to 4, built
-with 3). Candidate *i* is entry ``L[4i+3:4i]`` of the global port list, where
+with 2). Candidate *i* is entry ``L[4i+3:4i]`` of the global port list, where
 ``L`` is the 16-bit random register in the cycle after the head's cycle on the
 pins. ``L`` holds 16'hACE1 in cycle R+2 (section 9) and then takes, at every
 rising edge, ``{L[14:0], L[15] ^ L[14] ^ L[12] ^ L[3]}``. It advances in every

@@ -11,7 +11,7 @@ package ipu_model_pkg;
   localparam int          VCS          = 4;
   localparam int          PORTS        = 64;
   localparam int          SLOTS        = 128;
-  localparam int          CANDIDATES   = 3;
+  localparam int          CANDIDATES   = 2;
   localparam int          PIPE_DEPTH   = 4;
 
   // Cycles from R+2, the first cycle out of reset, to R+19, the first cycle

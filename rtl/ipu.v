@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module ipu #(
-  parameter NONMIN_CANDIDATES = 3
+  parameter NONMIN_CANDIDATES = 2
 ) (
   input          clk,
   input          rst_n,

@@ -2,12 +2,10 @@
 # ==========================================================================
 # stamp.sh : rewrite a stage stamp when its inputs change
 # ==========================================================================
-#
+
 # Usage: stamp.sh STAMP FILE... [-- SETTING...]
-#
-# The stamp holds a digest of every file's content and every setting. It is
-# rewritten only when that listing differs, so make redoes a stage after an
-# edit and not after a fresh checkout that leaves the content as it was.
+# The stamp lists a digest of each input and is rewritten only when the list
+# changes, so make redoes a stage after an edit but not after a fresh checkout.
 
 set -eu
 
