@@ -138,15 +138,15 @@ A data head is routed with the configuration registers of section 8. Let
 ``g``, ``s`` and ``t`` be its ``dst_group``, ``dst_switch`` and
 ``dst_terminal``, and ``vin`` its input VC.
 
-=======================================  ============================  ======================
-case                                     minimal port                  output VC
-=======================================  ============================  ======================
-``g`` = own group and ``s`` = own switch ``t`` (eject)                 ``vin``
-``g`` = own group, ``s`` != own switch   local table entry ``s``,      see below
-                                         bits 5:0
-``g`` != own group                       group table entry ``g``,      see below
-                                         bits 5:0
-=======================================  ============================  ======================
+==========================================  ============================  ==========
+case                                        minimal port                  output VC
+==========================================  ============================  ==========
+``g`` = own group and ``s`` = own switch    ``t`` (eject)                 ``vin``
+``g`` = own group, ``s`` != own switch      local table entry ``s``,      see below
+\                                           bits 5:0
+``g`` != own group                          group table entry ``g``,      see below
+\                                           bits 5:0
+==========================================  ============================  ==========
 
 Where the packet does not eject, the output VC is 0 on a terminal port
 (``terminal`` = 1) and ``vin`` + 1 on a network port, held at 3. Raising the
@@ -257,7 +257,8 @@ bits    field          meaning
 A command is malformed when ``op`` = 3, ``target`` = 3, the register does
 not exist or is read-only on a write, or a local table address is above 63.
 A malformed command changes nothing and sets the reply's error flag. A
-command with ``op`` = 0 is not counted.
+command with ``op`` = 0 is not counted and is never malformed, whatever its
+other fields hold. A malformed read leaves the reply's read data as it was.
 
 7.2 Execution
 -------------
@@ -289,6 +290,8 @@ bits     field           value
 55:48    ``count``       commands executed, malformed ones included, modulo 256
 56       ``error``       some command of the packet was malformed
 95:64    ``rdata``       data of the last read command, 0 if none
+39:32    \-              0
+63:57    \-              0
 255:96   \-              0
 =======  ==============  ======================================================
 

@@ -29,21 +29,24 @@ memories, clocks, floorplan, power and budgets.
 The RTL has one module per file. SRAMs and clock gates are behind wrappers,
 and the reset pipeline is a unit of its own.
 
-=================  ==============================================================
-unit               function
-=================  ==============================================================
-``ipu_reset``      two reset register stages, internal reset and output block
-``ipu_link_rx``    input register, owed-credit counts and credit return
-``ipu_write_path`` three delay stages, route insertion into head flits
-``ipu_config``     configuration packets, registers, table access, reply flits
-``ipu_route``      table lookup, candidates, costs and the choice, with
-                   ``ipu_congestion`` (broadcast register and view) and
-                   ``ipu_pending`` (pending count per output)
-``ipu_vc_buffer``  eight banks, pointers, staging registers, head and tail flags,
-                   grant to bank enables and the read mux, with
-                   ``ipu_route_queue`` and ``ipu_xbar_if`` (requests, output
-                   register)
-=================  ==============================================================
+====================  ==============================================================
+unit                  function
+====================  ==============================================================
+``ipu_reset``         two reset register stages, internal reset and output block
+``ipu_link_rx``       input register, owed-credit counts and credit return
+``ipu_write_path``    three delay stages, route insertion into head flits
+``ipu_config``        configuration packets, registers, table access, reply flits
+``ipu_route``         table lookup, candidates, costs and the choice, with
+                      ``ipu_congestion`` (broadcast register and view) and
+                      ``ipu_pending`` (pending count per output)
+``ipu_vc_buffer``     eight banks, pointers, staging registers, tail flag rows,
+                      grant to bank enables and the read mux, with
+                      ``ipu_route_queue`` and ``ipu_xbar_if`` (requests, output
+                      register)
+====================  ==============================================================
+
+Only tail flags are stored: a slot holds a head exactly when the flit before
+it in the VC was a tail.
 
 A queued packet's route must be known before its head is read, because the
 request carries it. The route is therefore kept twice: in the head flit's
@@ -61,25 +64,25 @@ cells (section 10).
 The head flit of a packet that finds its VC empty and gets an immediate grant
 moves as follows. Cycle 0 is its cycle on the ``lk_`` pins.
 
-=====  ===================  =========================================  ====================
-cycle  flit                 route unit                                 crossbar side
-=====  ===================  =========================================  ====================
+=====  =================  ======================================  ===================
+cycle  flit               route unit                              crossbar side
+=====  =================  ======================================  ===================
 0      captured in IR
-1      delay stage 1        table read, candidates from the random
-                            register, configuration values sampled
-2      delay stage 2        minimal port and VC, view and pending
-                            reads, base costs
-3      delay stage 3        forwarding, compare, choice, route          request register
-                            register                                   loaded
-4      bank write, route                                               ``xb_req`` on pins
+1      delay stage 1      table read, candidates from the random
+                          register, configuration values sampled
+2      delay stage 2      minimal port and VC, view and pending
+                          reads, base costs
+3      delay stage 3      forwarding, compare, choice, route      request register
+                          register                                loaded
+4      bank write, route                                          ``xb_req`` on pins
        in header
-5                                                                      grant at 550 ps
-                                                                       enables the bank
+5                                                                 grant at 550 ps
+                                                                  enables the bank
 6      bank read data,
        read mux, output
        register
-7                                                                      flit on ``xb_flit``
-=====  ===================  =========================================  ====================
+7                                                                 flit on ``xb_flit``
+=====  =================  ======================================  ===================
 
 The latency is exactly the 7-cycle limit, so no stage can be added. The choice
 loop closes in cycle 3 alone: a route set in cycle *t* counts in the
@@ -102,13 +105,13 @@ The tile holds ten macros. The kit gives them typical views only, so their
 timing carries a 10% derate and every figure that rests on them is an
 estimate.
 
-==========================  ===============  ==============  =====  ===========================
-instance                    macro            size (um)       count  use
-==========================  ===============  ==============  =====  ===========================
-``u_bank_v{0..3}_{even,odd}``  fakeram7_64x256  33.25 x 46.80   8      flits of VC v, even and odd
-``u_group_table``           fakeram7_256x32  8.36 x 42.00    1      minimal port by group
-``u_local_table``           fakeram7_64x28   14.63 x 6.00    1      minimal port by switch
-==========================  ===============  ==============  =====  ===========================
+=============================  ===============  =============  =====  ===========================
+instance                       macro            size (um)      count  use
+=============================  ===============  =============  =====  ===========================
+``u_bank_v{0..3}_{even,odd}``  fakeram7_64x256  33.25 x 46.80  8      flits of VC v, even and odd
+``u_group_table``              fakeram7_256x32  8.36 x 42.00   1      minimal port by group
+``u_local_table``              fakeram7_64x28   14.63 x 6.00   1      minimal port by switch
+=============================  ===============  =============  =====  ===========================
 
 Read data arrives 218 ps after the clock (240 ps derated). Every input needs
 50 ps of setup and of hold. The kit ships no behavioural model of these
@@ -119,12 +122,12 @@ macros, so models are kept with the testbench.
 
 The clocks of the two modes are given below. Both enter on port ``clk``.
 
-==============  ====  =========  ===========================  ===================
-clock           mode  period     uncertainty (setup, hold)    ``scan_en``
-==============  ====  =========  ===========================  ===================
-``core_clk``    func  1000 ps    30 ps, 5 ps                  0 by case analysis
-``shift_clk``   shift 10000 ps   30 ps, 5 ps                  1 by case analysis
-==============  ====  =========  ===========================  ===================
+=============  =====  ========  =========================  ==================
+clock          mode   period    uncertainty (setup, hold)  ``scan_en``
+=============  =====  ========  =========================  ==================
+``core_clk``   func   1000 ps   30 ps, 5 ps                0 by case analysis
+``shift_clk``  shift  10000 ps  30 ps, 5 ps                1 by case analysis
+=============  =====  ========  =========================  ==================
 
 Every cell and net carries a 5% derate, early and late, and the macros 10%.
 
@@ -138,7 +141,7 @@ All flops are scan flops in eight chains, stitched by placement after global
 placement. ASAP7 scan flops have no asynchronous reset and only an inverting
 output, so the chains invert. Clock gates are ICGx1 cells with their test
 enable tied to ``scan_en``. The gated groups are the eight congestion view
-slots, the staging registers, the head and tail flag rows, the route queue
+slots, the staging registers, the tail flag rows, the route queue
 rows, the delay stages, the configuration registers and the output register.
 Bank and table ``ce`` are forced low while ``scan_en`` is 1.
 
@@ -156,7 +159,10 @@ standard cells, taps and macros over the L's area and is 53% at RTL freeze.
 The first estimate is 8,500 um2 of standard cells with repair and clock
 buffers, and 12,888 um2 of macros. At 53% this needs an L of 40,360 um2, so
 the bounding box is about 276 x 184 um and the notch 110.4 x 92 um. The
-outline is fixed at RTL freeze from the measured area.
+floorplan snaps this to 680 rows of 0.27 um: 275.4 x 183.6 um, with the
+notch's corner at (165.24, 91.8) and an L of 40,451 um2, which keeps every
+corner of the L on the site grid. The outline is fixed at RTL freeze from
+the measured area.
 
 6.2 Regions
 -----------
@@ -228,20 +234,20 @@ over every top strap, so the drop includes the spreading from each bump.
 The paths below set the floorplan. Times are at SS with 30 ps of setup
 uncertainty.
 
-===========================================  ===================  ====================================
-path                                         budget               limit on the layout
-===========================================  ===================  ====================================
-``xb_grant`` pin to bank ``ce``              1000 - 550 - 30 - 55 banks within about 200 um of the
-                                             = 365 ps             grant pins, one gate of logic
-bank read to output register                 about 700 ps         read buses muxed in the channels
-table read, view read, base cost             about 700 ps         tables, view and cost in the
-                                                                  congestion strip
-choice loop (cycle 3)                        one cycle            forwarding, compare and route
-                                                                  register at the strip's east side
-grant to request and pointer registers       about 400 ps         request logic beside the south pins
-``lk_`` pins to IR, ``cg_`` pins to register 570 ps, 420 ps       registers beside their pins
-output register to ``xb_`` pins              470 ps               output strip beside the south pins
-===========================================  ===================  ====================================
+============================================  ====================  ===================================
+path                                          budget                limit on the layout
+============================================  ====================  ===================================
+``xb_grant`` pin to bank ``ce``               1000 - 550 - 30 - 55  banks within about 200 um of the
+                                              = 365 ps              grant pins, one gate of logic
+bank read to output register                  about 700 ps          read buses muxed in the channels
+table read, view read, base cost              about 700 ps          tables, view and cost in the
+                                                                    congestion strip
+choice loop (cycle 3)                         one cycle             forwarding, compare and route
+                                                                    register at the strip's east side
+grant to request and pointer registers        about 400 ps          request logic beside the south pins
+``lk_`` pins to IR, ``cg_`` pins to register  570 ps, 420 ps        registers beside their pins
+output register to ``xb_`` pins               470 ps                output strip beside the south pins
+============================================  ====================  ===================================
 
 Hold at the macro inputs needs 55 ps plus 5 ps of uncertainty at FF. Hold
 buffers must stay under 8% of cell area, so the banks are clocked slightly
@@ -273,6 +279,18 @@ what they leave out are recorded with the run records.
 10. Size
 ========
 
-The cell counts of the first synthesis for each legal value of the size
-parameter are recorded in the run records, and the value nearest 50,000
-cells is built.
+The first synthesis gave the cell counts below for each legal value of the
+size parameter, at an ABC delay target of 700 ps. Cells include the clock
+gates and the ten macros.
+
+=====================  ========  ===========  ==========
+``NONMIN_CANDIDATES``  cells     flops        area (um2)
+=====================  ========  ===========  ==========
+2                      55,634    11,276       7,408.6
+3                      56,951    11,299       7,547.8
+4                      60,042    11,322       7,860.2
+=====================  ========  ===========  ==========
+
+The tile is built with two candidates, the value nearest 50,000 cells. The
+count lies 11% above it, mostly in the VC buffer's 256-bit muxes, which
+ASAP7 builds from AND-OR cells, and in 608 clock gates.

@@ -3,8 +3,8 @@
 # ==========================================================================
 
 # One fault is put into the placed design for each group below, and the
-# floorplan check must fail on every one of them. The script exits 1 when
-# it does, so that a run that passes means the check missed a fault.
+# floorplan check must fail on every one of them. The script exits 0 only
+# when it does, and 1 when the check missed a fault.
 
 source flow/common.tcl
 read_db $build_dir/3_place.odb
@@ -77,7 +77,10 @@ foreach name $planted {
     incr missed
   }
 }
+# Success here means that the check failed on every fault, so a crash of
+# this script can never pass for a caught fault
 if {$missed == 0} {
   puts "the floorplan check failed on all [llength $planted] faults"
-  exit 1
+  exit 0
 }
+exit 1
