@@ -38,10 +38,13 @@ signoff_step() {
 }
 
 # Tools
-step tools bash -c 'for tool in signoff yosys openroad verilator jq; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done'
+step tools bash -c 'for tool in signoff yosys openroad verilator iverilog jq; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done'
 
 # Function: lock, design, bench, coverage, mutants
 step function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
+
+# Four-state reset check on the RTL
+step four-state scripts/four_state.sh
 
 # Flow through placement
 step flow make place THREADS="${THREADS:-8}"
