@@ -26,7 +26,9 @@ The worst paths are the cycle 2 table-data path of finding R6 and the grant
 path to the bank enables and address select, both with a few picoseconds to
 spare. Placement repair added 2,874 buffers for slew, most of them on the
 scan enable tree and the wide buses, and resized or buffered 36 setup
-endpoints. The floorplan check passed all 13 of its groups. The early
+endpoints. The floorplan check passed all 13 of its groups. A second run of the whole
+test command from a clean clone of commit 9bee38c, with an empty build
+folder, gave the same synthesized netlist byte for byte and the same slack. The early
 sign-off run on this database judged the constraints and taps.
 
 The table gives the main figures.
