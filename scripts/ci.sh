@@ -52,6 +52,9 @@ step flow make place THREADS="${THREADS:-8}"
 # Constraints and taps on the placed database
 step early signoff_step build/signoff/ci-early --early build/ipu/3_place.odb
 
+# Scan shift through every chain of the placed netlist
+step scan-shift make scan-shift THREADS="${THREADS:-8}"
+
 # Floorplan and scan targets, and the check seen to fail on a bad floorplan
 step floorplan openroad -exit -no_init -threads "${THREADS:-8}" scripts/check_floorplan.tcl
 step floorplan-fault openroad -exit -no_init tests/cases/floorplan_faults.tcl

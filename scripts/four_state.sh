@@ -36,7 +36,7 @@ if [ $# -eq 0 ]; then
   for file in $design; do
     [ -f "$file" ] || fail "missing RTL file $file"
   done
-  cells=tb/icg_model.v
+  cells="tb/icg_model.v tb/clock_gate_model.v"
   source=RTL
 else
   [ -f "$1" ] || fail "missing netlist $1"

@@ -1,5 +1,5 @@
 // ==========================================================================
-// icg_model.v : behavioural ASAP7 clock gate for Icarus
+// icg_model.v : ASAP7 clock gate cell for RTL simulation
 // ==========================================================================
 
 module ICGx1_ASAP7_75t_L (
@@ -9,14 +9,11 @@ module ICGx1_ASAP7_75t_L (
   output GCLK
 );
 
-  reg enable_latch;
-
-  always @(CLK or ENA or SE) begin
-    if (!CLK) begin
-      enable_latch <= ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
+  clock_gate_model gate (
+    .GCLK (GCLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .CLK  (CLK)
+  );
 
 endmodule
