@@ -68,8 +68,8 @@ It runs `signoff run signoff/ipu.toml --only lock,design,bench,coverage,mutants`
 RTL (`scripts/four_state.sh`), the flow through placement
 (`make place`), the scan shift check (`scripts/scan_shift.sh`), `signoff run --early` on the placed database, the floorplan and scan check
 (`scripts/check_floorplan.tcl`), and that check on a database with planted faults, which must fail. It ends with a
-line `N passed, N failed`. A run from a clean clone took 22 minutes with 8 threads, 18 of them in the flow, before the scan shift check
-(about 2 minutes) joined it.
+line `N passed, N failed`. A run from a clean clone of commit 6cc2788 with an empty HOME took 31 minutes with 8 threads, 23 of them in the
+flow, and ended `8 passed, 0 failed`.
 
 Other targets: `make synth`, `make floorplan`, `make pdn`, `make place` (stages with checkpoints in `build/ipu/`, each
 redone when the content of its inputs changes), `make model` (the Murphi models and their faulty variants, outside
