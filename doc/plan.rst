@@ -156,13 +156,30 @@ northeast notch, 40% of the width by 50% of the height, belongs to the link
 layer. The L's area is therefore 0.8 of its bounding box. Utilization counts
 standard cells, taps and macros over the L's area and is 53% at RTL freeze.
 
-The first estimate is 8,500 um2 of standard cells with repair and clock
-buffers, and 12,888 um2 of macros. At 53% this needs an L of 40,360 um2, so
-the bounding box is about 276 x 184 um and the notch 110.4 x 92 um. The
-floorplan snaps this to 680 rows of 0.27 um: 275.4 x 183.6 um, with the
-notch's corner at (165.24, 91.8) and an L of 40,451 um2, which keeps every
-corner of the L on the site grid. The outline is fixed at RTL freeze from
-the measured area.
+The first estimate was 8,500 um2 of standard cells with repair and clock
+buffers, and 12,888 um2 of macros, for an L of about 40,400 um2.
+
+The RTL is frozen at commit 258343f. Its placed trial netlist (run
+place-trial) holds 9,369.8 um2 of standard cells and taps and 12,887.7 um2
+of macros, 22,257.5 um2 in all, so the core L at 53% needs 41,995 um2. The
+outline is fixed at 696 rows of 0.27 um, the nearest even row count, which
+keeps every corner of the L on the site grid (0.054 x 0.27 um).
+
+=====================  ==========================
+figure                 value
+=====================  ==========================
+bounding box           281.88 x 187.92 um
+bounding box area      52,970.9 um2
+notch                  112.752 x 93.96 um
+notch corner           (169.128, 93.96)
+L area (die)           42,376.7 um2
+core L (0.54 um in)    41,870.5 um2
+utilization at freeze  53.2% (22,257.5 um2)
+=====================  ==========================
+
+The clock tree, hold repair and routing add cells after freeze, so the
+final utilization is higher. Later RTL changes need a reason from a
+report, a review finding or a failing test.
 
 6.2 Regions
 -----------

@@ -28,7 +28,7 @@ proc um {value} {
 # The bounding box is 3:2 and the northeast notch takes 40% of the width and
 # 50% of the height. An even row count puts every corner of the L on the
 # site grid (0.054 x 0.27 um).
-set row_count  680
+set row_count  696
 set row_height 0.27
 set height     [expr {$row_count * $row_height}]
 set width      [expr {$height * 1.5}]

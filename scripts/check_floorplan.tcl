@@ -81,7 +81,7 @@ set aspect_ratio    1.5
 set notch_width     0.4
 set notch_height    0.5
 set target_util     53.0
-set util_tolerance  3.0
+set util_tolerance  1.0
 set halo            2.0
 set edge_clearance  14.0
 set chain_count     8
