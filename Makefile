@@ -24,11 +24,11 @@ export DESIGN_FILES
 SETTINGS    := flow/common.tcl
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: all synth floorplan pdn place clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route clean FORCE
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-all: place
+all: route
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -74,6 +74,38 @@ $(BUILD)/place.stamp: $(BUILD)/2_pdn.odb FORCE
 $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	@mkdir -p $(BUILD)/logs
 	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
+
+# --------------------------------------------------------------------------
+# Clock tree, routing and fill
+# --------------------------------------------------------------------------
+CTS_SCRIPTS   := flow/cts.tcl
+GRT_SCRIPTS   := flow/grt.tcl
+ROUTE_SCRIPTS := flow/route.tcl
+
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_grt.odb
+route: $(BUILD)/final.odb
+
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/3_place.odb $(CTS_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) -- "$$(openroad -version)"
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl
+
+$(BUILD)/grt.stamp: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/4_cts.odb $(GRT_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) -- "$$(openroad -version)"
+
+$(BUILD)/5_grt.odb: $(BUILD)/grt.stamp
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) -log $(BUILD)/logs/grt.log flow/grt.tcl
+
+$(BUILD)/route.stamp: $(BUILD)/5_grt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_grt.odb $(ROUTE_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) -- "$$(openroad -version)"
+
+$(BUILD)/final.odb: $(BUILD)/route.stamp
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) -log $(BUILD)/logs/route.log flow/route.tcl
 
 # --------------------------------------------------------------------------
 # Other targets

@@ -1,0 +1,213 @@
+# ==========================================================================
+# cts.tcl : clock tree, macro clocks and repair after the tree
+# ==========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build_dir/3_place.odb
+
+# --------------------------------------------------------------------------
+# Corners and constraints
+# --------------------------------------------------------------------------
+
+read_libs {slow fast}
+read_sdc $flow_sdc
+source $rc_script
+apply_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# The platform's clock wire estimate (51 ohm/mm) is an M2 figure. The tree
+# is routed on M5 and above, so it is estimated on M5.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+proc functional_mode {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+proc both_modes {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# --------------------------------------------------------------------------
+# Macro clock pins
+# --------------------------------------------------------------------------
+
+# The tree builder would put the ten macros on a macro tree of their own and
+# clock them well ahead of the registers. Their clock pins are taken off the
+# root net here and hung on the nearest register leaf net after the tree.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  if {[[$iterm getNet] getName] ne "clk"} {
+    error "[$inst getName]/clk is not on the root clock net"
+  }
+  $iterm disconnect
+  lappend macro_clock_pins $iterm
+}
+puts "macro clock pins taken off the root net: [llength $macro_clock_pins]"
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+set clock_buffer BUFx12_ASAP7_75t_L
+
+# Dummy loads are left out. The tree builder picks them from the SLVT
+# inverters and then stops, as it finds no master for them (CTS-0118).
+
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
+  -balance_levels -apply_ndr root_only -repair_clock_nets -dont_use_dummy_load
+
+# --------------------------------------------------------------------------
+# Macros on the register tree
+# --------------------------------------------------------------------------
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Leaf buffers of the ungated register tree. Gated leaves are left out,
+# because the macros are clocked on every cycle.
+proc ungated {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [expr {[$net getName] eq "clk"}]
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+}
+
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} $master_name]} {
+      incr registers
+    }
+  }
+  if {$registers > 0 && [ungated $net]} {
+    lappend leaves [list [$driver getInst] {*}[pin_center $driver]]
+  }
+}
+if {[llength $leaves] == 0} {
+  error "no leaf buffer of the ungated tree found"
+}
+puts "leaf buffers of the ungated tree: [llength $leaves]"
+
+# A macro clock pin loads 25 fF, as much as 40 register clock pins. Each
+# macro gets a tree buffer of its own beside the pin, fed from the net
+# that feeds the nearest leaf buffer, so that it sits at the leaf level.
+set macro_index 0
+foreach iterm $macro_clock_pins {
+  lassign [pin_center $iterm] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_buffer leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf_buffer
+      set best_distance $distance
+    }
+  }
+  set feed [[$best findITerm A] getNet]
+  $iterm connect $feed
+
+  set macro [$iterm getInst]
+  set macro_box [$macro getBBox]
+  if {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {double($x) / $dbu - 3.0}]
+  } else {
+    set buffer_x [expr {double($x) / $dbu + 3.0}]
+  }
+  set buffer_y [expr {double($y) / $dbu}]
+  set pin_name "[$macro getName]/clk"
+  insert_buffer -net [get_nets [$feed getName]] -load_pins [get_pins $pin_name] -buffer_cell $clock_buffer \
+    -location [list $buffer_x $buffer_y] -buffer_name clkbuf_macro_$macro_index -net_name clknet_macro_$macro_index
+  puts [format "%s/clk fed from %s, beside leaf buffer %s (%.1f um)" [$macro getName] [$feed getName] \
+    [$best getName] [expr {double($best_distance) / $dbu}]]
+  incr macro_index
+}
+
+# Long nets of the upper levels crossing the macro rows exceed the 80 ps
+# clock slew limit at SS. Buffers are inserted on every clock wire over
+# 50 um.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 50
+
+# --------------------------------------------------------------------------
+# Repair after the tree
+# --------------------------------------------------------------------------
+
+# Port budgets now count from the propagated clock arrival at the registers
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_wire_rc -clock -layer M5
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_min_period
+
+# Data nets are repaired to about 100 ps (a third under the limit) so that
+# the ECO revision meets its tighter slew limit with few changes.
+both_modes
+repair_design -slew_margin 35
+
+functional_mode
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5
+
+# Hold is repaired in the functional mode. The scan enable, free at 1 GHz,
+# would fail setup on every shift path and so block the hold buffers there.
+# The SI pins keep an unconditional hold check with the enable held at 0,
+# so the shift paths are repaired as well. The macro inputs get 5 ps above
+# the SDC uncertainty, as margin for the ECO revision's 10 ps.
+functional_mode
+set macro_clock_names [lmap iterm $macro_clock_pins {string cat [[$iterm getInst] getName] /clk}]
+set_clock_uncertainty -hold 10 [get_pins $macro_clock_names]
+estimate_parasitics -placement
+unset_dont_use $delay_cells
+repair_timing -hold -max_buffer_percent 12
+set_dont_use $delay_cells
+unset_clock_uncertainty -hold [get_pins $macro_clock_names]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+functional_mode
+report_checks -path_delay max -group_path_count 10 -format summary
+report_checks -path_delay min -group_path_count 10 -format summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/4_cts.odb

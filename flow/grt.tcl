@@ -1,0 +1,91 @@
+# ==========================================================================
+# grt.tcl : global routing and repair on routed estimates
+# ==========================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build_dir/4_cts.odb
+
+# --------------------------------------------------------------------------
+# Corners and constraints
+# --------------------------------------------------------------------------
+
+read_libs {slow fast}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+source $rc_script
+apply_dont_use
+
+proc functional_mode {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+proc both_modes {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# --------------------------------------------------------------------------
+# Global routing
+# --------------------------------------------------------------------------
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# M2 carries the cell pins and the M1/M2 rails, so it keeps more headroom
+# for the detailed router than the layers above.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$max_signal_layer 0.20
+
+file mkdir $build_dir/reports
+
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/grt_congestion.rpt -verbose
+
+# --------------------------------------------------------------------------
+# Repair on global-route parasitics
+# --------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+functional_mode
+report_worst_slack -max
+report_worst_slack -min
+
+both_modes
+repair_design -slew_margin 35
+
+functional_mode
+repair_timing -setup -setup_margin 5
+
+# Hold in the functional mode, with 5 ps more at the macro inputs, as
+# after the tree
+set macro_clock_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_names [$inst getName]/clk
+  }
+}
+set_clock_uncertainty -hold 10 [get_pins $macro_clock_names]
+unset_dont_use $delay_cells
+repair_timing -hold -max_buffer_percent 12
+set_dont_use $delay_cells
+unset_clock_uncertainty -hold [get_pins $macro_clock_names]
+
+# Nets that legalization moves are routed again, and only those
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_incremental.rpt
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -format summary
+report_checks -path_delay min -group_path_count 10 -format summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/5_grt.odb
