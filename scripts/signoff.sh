@@ -1,0 +1,221 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# signoff.sh : full build, sign-off run and the project's own checks
+# ==========================================================================
+
+# Usage: signoff.sh [STEP...], every step when none is named
+
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-4}
+build=${BUILD_DIR:-build/ipu}
+views=$build/views
+logs=$build/checks
+report=build/signoff/ipu/report.json
+latency_limit=7
+
+export THREADS=$threads BUILD_DIR=$build TMPDIR=${TMPDIR:-/tmp}
+mkdir -p "$logs"
+
+all_steps="build signoff scan_shift reset_four_state cell_budget clock_slew eco_budget latency"
+steps=${*:-$all_steps}
+for step in $steps; do
+  case " $all_steps " in
+    *" $step "*) ;;
+    *) echo "signoff.sh: unknown step $step (steps: $all_steps)" >&2; exit 2 ;;
+  esac
+done
+
+wanted() {
+  case " $steps " in
+    *" $1 "*) return 0 ;;
+    *) return 1 ;;
+  esac
+}
+
+# Summary rows: check, pending key, result, figure
+rows=()
+failed_keys=()
+failed=0
+
+record() {
+  local check=$1 key=$2 result=$3 figure=$4
+  rows+=("$(printf '%-20s %-31s %-5s %s' "$check" "$key" "$result" "$figure")")
+  if [ "$result" = FAIL ]; then
+    failed=$((failed + 1))
+    if [ "$key" != - ]; then
+      failed_keys+=("$key")
+    fi
+  fi
+}
+
+# Runs a command into its log and shows the log as it goes
+run() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  "$@" 2>&1 | tee "$logs/$name.log"
+  return "${PIPESTATUS[0]}"
+}
+
+# The last line of a log that matches, else where the log is
+last_match() {
+  local found
+  found=$(grep -h -E "$1" "$2" 2> /dev/null | tail -n 1)
+  echo "${found:-no result, log in $2}"
+}
+
+# A row from one verdict line of a cell_budget log
+budget_row() {
+  local check=$1 key=$2 log=$3 pending=$4
+  local line
+  line=$(sed -n "s/^cell_budget: $key  *//p" "$log" | tail -n 1)
+  local result=${line%% *}
+  local figure
+  figure=$(echo "${line#* }" | sed 's/^ *//')
+  case $result in
+    PASS) record "$check" "$pending" pass "$figure" ;;
+    FAIL) record "$check" "$pending" FAIL "$figure" ;;
+    info) record "$check" "$pending" info "$figure" ;;
+    *) record "$check" "$pending" FAIL "no result, log in $log" ;;
+  esac
+}
+
+# --------------------------------------------------------------------------
+# Build to GDS and views
+# --------------------------------------------------------------------------
+
+if wanted build; then
+  if run build make gds views THREADS="$threads"; then
+    record build - pass "make gds views"
+  else
+    record build - FAIL "make gds views stopped, log in $logs/build.log"
+  fi
+fi
+
+# --------------------------------------------------------------------------
+# Sign-off run
+# --------------------------------------------------------------------------
+
+if wanted signoff; then
+  run signoff signoff run signoff/ipu.toml -j "$threads" --record
+  status=$?
+  verdict=$(tail -n 1 "$logs/signoff.log")
+  if [ "$status" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]; then
+    record "sign-off run" - pass "$verdict"
+  else
+    record "sign-off run" - FAIL "${verdict:-no verdict} (exit $status)"
+    if [ -f "$report" ]; then
+      open_checks=$(jq -r '.checks | to_entries[] | select(.value.status != "pass" and .value.status != "n/a")
+        | "ipu:\(.key) (\(.value.status))"' "$report" 2> /dev/null | tr '\n' ' ')
+      echo "sign-off checks not passed: ${open_checks:-none found in $report}"
+    fi
+  fi
+fi
+
+# --------------------------------------------------------------------------
+# Scan shift and four-state reset on the final netlist
+# --------------------------------------------------------------------------
+
+if wanted scan_shift; then
+  if SCAN_THREADS=$threads run scan_shift make scan-shift SCAN_DB="$build/final.odb"; then
+    record "scan shift" scan_shift pass "$(last_match '^ipu_scan_tb: PASS' "$logs/scan_shift.log")"
+  else
+    record "scan shift" scan_shift FAIL "$(last_match 'FAIL' "$logs/scan_shift.log")"
+  fi
+fi
+
+if wanted reset_four_state; then
+  if run reset_four_state make four-state FOUR_STATE_NETLIST="$views/ipu.v"; then
+    record "four-state reset" reset_four_state pass "$(last_match '^ipu_xcheck_tb: PASS' "$logs/reset_four_state.log")"
+  else
+    record "four-state reset" reset_four_state FAIL "$(last_match 'FAIL' "$logs/reset_four_state.log")"
+  fi
+fi
+
+# --------------------------------------------------------------------------
+# Cell budget, placed and final
+# --------------------------------------------------------------------------
+
+if wanted cell_budget; then
+  # Utilization is held to its target on the placed database only
+  BUDGET_DB=$build/3_place.odb UTIL_TOLERANCE=1 run cell_budget_placed \
+    openroad -exit -no_init -threads "$threads" scripts/cell_budget.tcl
+  budget_row "utilization, placed" utilization "$logs/cell_budget_placed.log" utilization
+
+  BUDGET_DB=$build/final.odb UTIL_TOLERANCE= run cell_budget_final \
+    openroad -exit -no_init -threads "$threads" scripts/cell_budget.tcl
+  budget_row "SLVT share" slvt_share "$logs/cell_budget_final.log" slvt_share
+  budget_row "hold buffer area" hold_buffer_area "$logs/cell_budget_final.log" hold_buffer_area
+  budget_row "utilization, final" utilization "$logs/cell_budget_final.log" -
+fi
+
+# --------------------------------------------------------------------------
+# Clock slew at every corner and mode
+# --------------------------------------------------------------------------
+
+if wanted clock_slew; then
+  if CLOCK_DB=$build/final.odb SPEF_SS=$views/ipu_ss.spef SPEF_TT=$views/ipu_tt.spef SPEF_FF=$views/ipu_ff.spef \
+     run clock_slew openroad -exit -no_init -threads "$threads" scripts/clock_tree_report.tcl; then
+    record "clock slew" clock_slew pass "$(last_match '^clock_tree: pass' "$logs/clock_slew.log" | sed 's/^clock_tree: pass, //')"
+  else
+    record "clock slew" clock_slew FAIL "$(last_match '^clock_tree: FAIL' "$logs/clock_slew.log" | sed 's/^clock_tree: FAIL //')"
+  fi
+fi
+
+# --------------------------------------------------------------------------
+# ECO budget, reported only
+# --------------------------------------------------------------------------
+
+if wanted eco_budget; then
+  if ECO_DB=$build/final.odb SPEF_SS=$views/ipu_ss.spef SPEF_FF=$views/ipu_ff.spef \
+     run eco_budget openroad -exit -no_init -threads "$threads" scripts/eco_budget.tcl; then
+    record "ECO budget" eco_budget pass "$(last_match '^eco_budget: .* endpoints and nets to repair' "$logs/eco_budget.log" | sed 's/^eco_budget: //')"
+  else
+    record "ECO budget" eco_budget FAIL "could not run, log in $logs/eco_budget.log"
+  fi
+fi
+
+# --------------------------------------------------------------------------
+# Latency from the sign-off run's bench figures
+# --------------------------------------------------------------------------
+
+if wanted latency; then
+  latency=$(jq -r '.figures.bench_latency_cycles // empty' "$report" 2> /dev/null)
+  worst=$(jq -r '.figures.bench_max_latency_cycles // .figures.bench_latency_cycles // empty' "$report" 2> /dev/null)
+  if [ -z "$latency" ] || [ -z "$worst" ]; then
+    record latency ipu:goals:bench_latency_cycles FAIL "no bench_latency_cycles in $report"
+  elif awk -v worst="$worst" -v limit=$latency_limit 'BEGIN { exit !(worst <= limit) }'; then
+    record latency ipu:goals:bench_latency_cycles pass "$latency cycles, worst run $worst, limit $latency_limit"
+  else
+    record latency ipu:goals:bench_latency_cycles FAIL "$latency cycles, worst run $worst, limit $latency_limit"
+  fi
+fi
+
+# The tile is one flat level, so no path crosses a partition boundary
+record "flat timing" - n/a "one flat level, no hierarchy to time across"
+
+# --------------------------------------------------------------------------
+# Summary
+# --------------------------------------------------------------------------
+
+echo
+printf '%-20s %-31s %-5s %s\n' check "pending key" result figure
+for row in "${rows[@]}"; do
+  echo "$row"
+done
+echo
+if [ ${#failed_keys[@]} -gt 0 ]; then
+  echo "keys that signoff/pending must list: ${failed_keys[*]}"
+fi
+if [ "$failed" -gt 0 ]; then
+  echo "signoff.sh: $failed checks failed, logs in $logs"
+  exit 1
+fi
+if [ "$steps" != "$all_steps" ]; then
+  echo "signoff.sh: the steps run passed, but only these ran: $steps"
+  exit 1
+fi
+echo "signoff.sh: every check passed"
