@@ -59,6 +59,13 @@ step scan-shift make scan-shift THREADS="${THREADS:-8}"
 step floorplan openroad -exit -no_init -threads "${THREADS:-8}" scripts/check_floorplan.tcl
 step floorplan-fault openroad -exit -no_init tests/cases/floorplan_faults.tcl
 
+# Utilization at freeze, SLVT share and hold buffers of the placed database,
+# and the same check on planted faults
+step cell-budget env BUDGET_DB=build/ipu/3_place.odb UTIL_TOLERANCE=1 \
+  openroad -exit -no_init -threads "${THREADS:-8}" scripts/cell_budget.tcl
+step cell-budget-fault env BUDGET_DB=build/ipu/3_place.odb \
+  openroad -exit -no_init -threads "${THREADS:-8}" tests/cases/cell_budget_faults.tcl
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
