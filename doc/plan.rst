@@ -131,6 +131,22 @@ clock          mode   period    uncertainty (setup, hold)  ``scan_en``
 
 Every cell and net carries a 5% derate, early and late, and the macros 10%.
 
+The clock tree is built from ``clk`` with BUFx12 (LVT) at every level, in
+clusters of at most 24 sinks within 50 um, with levels balanced and a
+non-default rule (double spacing) on the root nets. Clock wires are
+estimated on M5 and routed on M4 to M7. The 608 clock gates are sinks of
+the upper tree, and each drives a subtree of its own. A macro clock pin
+loads 25 fF, as much as 40 register clock pins, so the ten macro clock pins
+are taken off the root before the tree is built. Each is then driven by a
+BUFx12 of its own beside the pin, fed from the net that feeds the nearest
+leaf buffer of the ungated tree, which clocks the macro at the leaf level.
+Clock wires over 50 um are rebuffered, so that every clock pin stays under
+80 ps at SS. The tree builder leaves the ungated registers and the macros
+about 50 ps ahead of the gated registers, so BUFx12 stages are added at the
+root of the ungated branch until the two mean arrivals agree within 12 ps.
+Port budgets count from the mean arrival, so this keeps the macros and the
+port registers near it.
+
 The reset is synchronous. ``rst_n`` is registered once near its pin and
 fanned out through a second register stage. ``xb_req``, ``xb_valid`` and
 ``lk_credit`` are forced low from the first stage, and the initial credits

@@ -155,6 +155,103 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
 
 # --------------------------------------------------------------------------
+# Balance of gated and ungated registers
+# --------------------------------------------------------------------------
+
+# The tree builder balances the gated branches against the ungated ones
+# coarsely, and leaves the ungated registers and the macros about 60 ps
+# ahead of the gated ones at SS. Port budgets count from the mean arrival,
+# so the ungated branch is delayed at its root until both means agree
+# within half a buffer delay.
+proc gated_sink {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+}
+
+set gated_pins {}
+set ungated_pins {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set pin [get_pins "[$inst getName]/CLK"]
+  if {[gated_sink $iterm]} {
+    lappend gated_pins $pin
+  } else {
+    lappend ungated_pins $pin
+  }
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# The ungated root is the highest net above an ungated leaf buffer whose
+# subtree holds no clock gate
+proc reaches_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return 1
+    }
+    if {[regexp {^(BUF|INV|HB)} $master_name]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [reaches_gate $output]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set net [[[lindex $leaves 0 0] findITerm A] getNet]
+while {1} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} break
+  set input [[$driver getInst] findITerm A]
+  if {$input eq "NULL"} break
+  set input_net [$input getNet]
+  if {[reaches_gate $input_net]} break
+  set net $input_net
+}
+set ungated_root [$net getName]
+
+set delay_index 0
+while {1} {
+  estimate_parasitics -placement
+  set gated_mean [mean_arrival $gated_pins]
+  set ungated_mean [mean_arrival $ungated_pins]
+  puts [format "mean clock arrival: gated %.1f ps (%d), ungated %.1f ps (%d), ungated root %s" \
+    $gated_mean [llength $gated_pins] $ungated_mean [llength $ungated_pins] $ungated_root]
+  if {$ungated_mean > $gated_mean - 12.0 || $delay_index >= 6} {
+    break
+  }
+  set root_driver [[[$block findNet $ungated_root] getFirstOutput] getInst]
+  set location [lmap value [$root_driver getLocation] {expr {double($value) / $dbu}}]
+  insert_buffer -net [get_nets $ungated_root] -buffer_cell $clock_buffer -location $location \
+    -buffer_name clkbuf_balance_$delay_index -net_name clknet_balance_$delay_index
+  incr delay_index
+}
+
+# --------------------------------------------------------------------------
 # Repair after the tree
 # --------------------------------------------------------------------------
 

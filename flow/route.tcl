@@ -18,8 +18,8 @@ source $rc_script
 file mkdir $build_dir/reports
 set_thread_count $::env(THREADS)
 
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-  -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # The router writes its last violations to the report
 set violations 0
