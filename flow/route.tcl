@@ -61,8 +61,7 @@ foreach net {VDD VSS} {
   }
 }
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
+write_db $build_dir/6_route.odb
 
 if {$violations > 0} {
   error "detailed routing left $violations violations"

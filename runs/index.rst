@@ -7,20 +7,29 @@ Flow runs
 ==========
 
 Every run that decided something is listed below, newest last. Timing is at
-SS with estimated placement parasitics and ideal clocks. Overflow and DRC
-are blank where the run stopped before global routing. Each run has a
-record of its own in this folder.
+SS. It uses estimated placement parasitics and ideal clocks up to
+placement, propagated clocks from the clock tree on, and global-route
+parasitics at global route. Hold is the functional mode's worst slack, at
+SS and FF together. Overflow and DRC are blank where the run stopped before
+global or detailed routing. Cells are those of the synthesized netlist.
+Each run has a record of its own in this folder.
 
-========================================  ============  ========  ==========  ====  ========  ===  ===========  ======  =================
-run                                       stage         WNS (ps)  TNS (ps)    hold  overflow  DRC  area (um2)   cells   record
-========================================  ============  ========  ==========  ====  ========  ===  ===========  ======  =================
-first synthesis, N = 2, 3, 4              synthesis     -         -           -     -         -    7,409 (N=2)  55,634  size
-place, scan enable free, ABC 1000 ps      placement     -631.8    -3,149,637  -     -         -    22,200       54,830  place-scan-enable
-place, scan enable held, ABC 1000 ps      placement     -15.6     -65.0       -     -         -    21,957       54,830  place-scan-enable
-place, scan enable held, ABC 700 ps       placement     +0.45     0           -     -         -    22,112       56,951  place-abc-target
-place, multicycle on enable, ABC 1000 ps  global route  -14.4     -49.6       -     0 (0.25)  -    22,180       54,830  place-abc-target
-trial netlist, N = 2, make place          placement     +0.92     0           -     -         -    22,258       55,634  place-trial
-========================================  ============  ========  ==========  ====  ========  ===  ===========  ======  =================
+========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
+run                                       stage         WNS (ps)  TNS (ps)    hold (ps)  overflow  DRC  area (um2)   cells   record
+========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
+first synthesis, N = 2, 3, 4              synthesis     -         -           -          -         -    7,409 (N=2)  55,634  size
+place, scan enable free, ABC 1000 ps      placement     -631.8    -3,149,637  -          -         -    22,200       54,830  place-scan-enable
+place, scan enable held, ABC 1000 ps      placement     -15.6     -65.0       -          -         -    21,957       54,830  place-scan-enable
+place, scan enable held, ABC 700 ps       placement     +0.45     0           -          -         -    22,112       56,951  place-abc-target
+place, multicycle on enable, ABC 1000 ps  global route  -14.4     -49.6       -          0 (0.25)  -    22,180       54,830  place-abc-target
+trial netlist, N = 2, make place          placement     +0.92     0           -          -         -    22,258       55,634  place-trial
+outline at freeze, 696 rows               placement     -31.56    -79.2       -          -         -    22,333       55,634  place-freeze
+first clock tree, trial placement         clock tree    +1.92     -           -          -         -    23,691       55,634  cts-trial
+clock tree, hold per mode (b739db7)       clock tree    -18.20    -432.3      -5.17      -         -    23,407       55,634  cts-balance
+same, global route                        global route  -36.97    -303.8      -4.27      0         -    23,549       55,634  cts-balance
+ungated branch balanced (8708cc4)         clock tree    -3.92     -57.8       -6.33      -         -    23,593       55,634  cts-balance
+same, global route                        global route  -22.26    -220.7      -16.87     0         -    23,756       55,634  cts-balance
+========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged
 before the clock tree is built.
