@@ -24,11 +24,11 @@ export DESIGN_FILES
 SETTINGS    := flow/common.tcl
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: all synth floorplan pdn place cts grt route final clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route clean FORCE
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-all: final
+all: route
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -76,17 +76,15 @@ $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
 
 # --------------------------------------------------------------------------
-# Clock tree, routing, fill and repair on the routed tile
+# Clock tree, routing and fill
 # --------------------------------------------------------------------------
 CTS_SCRIPTS   := flow/cts.tcl
 GRT_SCRIPTS   := flow/grt.tcl
 ROUTE_SCRIPTS := flow/route.tcl
-REPAIR_SCRIPTS := flow/extract.tcl flow/route_repair.tcl
 
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
-route: $(BUILD)/6_route.odb
-final: $(BUILD)/final.odb
+route: $(BUILD)/final.odb
 
 $(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
 	@$(STAMP) $@ $(BUILD)/3_place.odb $(CTS_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) -- "$$(openroad -version)"
@@ -105,17 +103,9 @@ $(BUILD)/5_grt.odb: $(BUILD)/grt.stamp
 $(BUILD)/route.stamp: $(BUILD)/5_grt.odb FORCE
 	@$(STAMP) $@ $(BUILD)/5_grt.odb $(ROUTE_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) -- "$$(openroad -version)"
 
-$(BUILD)/6_route.odb: $(BUILD)/route.stamp
+$(BUILD)/final.odb: $(BUILD)/route.stamp
 	@mkdir -p $(BUILD)/logs
 	$(OPENROAD) -log $(BUILD)/logs/route.log flow/route.tcl
-
-$(BUILD)/repair.stamp: $(BUILD)/6_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/6_route.odb $(REPAIR_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) -- "$$(openroad -version)"
-
-$(BUILD)/final.odb: $(BUILD)/repair.stamp
-	@mkdir -p $(BUILD)/logs
-	$(OPENROAD) -log $(BUILD)/logs/extract.log flow/extract.tcl
-	$(OPENROAD) -log $(BUILD)/logs/route_repair.log flow/route_repair.tcl
 
 # --------------------------------------------------------------------------
 # Other targets

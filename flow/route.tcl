@@ -61,7 +61,8 @@ foreach net {VDD VSS} {
   }
 }
 
-write_db $build_dir/6_route.odb
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
 
 if {$violations > 0} {
   error "detailed routing left $violations violations"
