@@ -90,3 +90,31 @@ ports                                       kind      budget
 
 Inputs are budgeted with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a
 10 fF load.
+
+6. Hand-off views
+=================
+
+``make views`` writes the views below into ``build/ipu/views/`` from the
+final database, and ``make gds`` writes ``build/ipu/final.gds``.
+
+==========================  ================================================
+file                        contents
+==========================  ================================================
+``ipu.lef``                 abstract, every occupied layer blocked inside
+                            the L, the notch left open
+``ipu_ss.lib`` and so on    timing model at SS, TT and FF
+``ipu.v``, ``ipu_pg.v``     netlist, without and with supply pins
+``ipu_ss.spef`` and so on   extracted parasitics for each corner
+``ipu_func.sdc``,           constraints of each mode as read with the
+``ipu_shift.sdc``           clock tree built
+==========================  ================================================
+
+Each timing model is written in a session with only its own corner loaded,
+because a session with several corners gives every model the slow
+clock-to-output. The models are written from constraints without a
+driving cell on the clock port, which would otherwise be counted into every
+arc. They carry no uncertainty or derate, so the top applies its own once.
+The kit's extraction rules hold one corner, so the three SPEF files are
+equal. Every figure that rests on the macros' typical-only views is an
+estimate. The GDS holds the standard cells as instances, and the three
+macros as black boxes, since the platform has no layout for them.
