@@ -29,6 +29,11 @@ if {[file exists $build_dir/reports/route_drc.rpt]} {
   close $report
 }
 puts "detailed route violations: $violations"
+
+# Checkpoint before anything that can stop the stage, since the route takes
+# over two hours
+write_db $build_dir/5_route_unfilled.odb
+
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
@@ -40,7 +45,15 @@ if {![design_is_routed]} {
 # Every free site gets a filler or decap cell, so that every row is filled
 # for the rule deck. Decap cells carry no signal metal, so they can go in
 # after routing.
-filler_placement $fill_cells
+# The SLVT cells sit on their own implant, so each flavour brings its own
+# fillers (DPL-0050 otherwise)
+set fillers {}
+foreach vt $cell_vts {
+  foreach cell $fill_cells {
+    lappend fillers [regsub {_L$} $cell "_$vt"]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
