@@ -74,10 +74,13 @@ project's own scripts.
      - The ECO revision cannot fit in 4% of the instances if the base has no
        hold and transition margin.
      - medium
-     - The base is repaired with 5 ps of extra hold margin at macro inputs
-       and shift paths and to about 100 ps on the wide buses.
-     - Count of endpoints and nets that the ECO targets would touch, on the
-       routed base (open until the base is routed)
+     - The base is repaired with 5 ps of extra hold margin at the macro
+       inputs (10 ps hold uncertainty on their clock pins during repair)
+       and to about 100 ps on every data net (slew margin of 35%). The
+       shift paths get no extra margin, because the repair cannot single
+       out the SI pins.
+     - ``scripts/eco_budget.tcl`` counts the endpoints and nets that the ECO
+       targets would touch. Open until the base is routed and extracted.
    * - R8
      - A head read and a configuration write meet on one table in one cycle
        under the fallback that reads the tables in cycle 0.

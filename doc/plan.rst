@@ -201,7 +201,7 @@ report, a review finding or a failing test.
 -----------
 
 The floorplan follows the flit path from the notch to the south edge.
-Coordinates are in um from the southwest corner of the 276 x 184 outline.
+Coordinates are in um from the southwest corner of the 281.88 x 187.92 outline.
 
 ==================  =====================  ===========================================
 region              place                  contents
@@ -212,12 +212,12 @@ congestion strip    x 0 to 46              ``cg_`` register, view slots, candida
 bank spine          x 46 to 132.5          banks of VC 0 to 2, one VC per row, even
                                            column at x 46 (MY), 20 um channel, odd
                                            column at x 99.25 (R0)
-route column        x 132.5 to 165.6,      input register beside the ``lk_`` pins,
-                    y 46 to 184            delay stages, configuration
-southeast bay       x 189.5 to 276,        banks of VC 3 across a 20 um channel,
-                    y 45.2 to 92           flush with the notch and the east edge
-output strip        x 132.5 to 276,        final read mux, output register, route
-                    y 0 to 45              queues, flags, requests, credits
+route column        x 132.5 to 169.1,      input register beside the ``lk_`` pins,
+                    y 47 to 188            delay stages, configuration
+southeast bay       x 194.8 to 281.9,      banks of VC 3 across a 20 um channel,
+                    y 46.6 to 94           flush with the notch and the east edge
+output strip        x 132.5 to 281.9,      final read mux, output register, route
+                    y 0 to 46.6            queues, flags, requests, credits
 ==================  =====================  ===========================================
 
 The macro pins lie on one edge, so each bank is turned to face its channel,

@@ -29,6 +29,7 @@ clock tree, hold per mode (b739db7)       clock tree    -18.20    -432.3      -5
 same, global route                        global route  -36.97    -303.8      -4.27      0         -    23,549       55,634  cts-balance
 ungated branch balanced (8708cc4)         clock tree    -3.92     -57.8       -6.33      -         -    23,593       55,634  cts-balance
 same, global route                        global route  -22.26    -220.7      -16.87     0         -    23,756       55,634  cts-balance
+same, detailed route, stopped at fill     detailed      -         -           -          -         1    -            55,634  route-first
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

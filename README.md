@@ -7,44 +7,52 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 
 ![Placed tile](doc/ipu_place.png)
 
-The tile is **not signed off**. It is placed, not yet routed: the clock tree, routing, hold repair, GDS, views and the
-full sign-off run are the next work. The RTL is not frozen.
+The tile is **not signed off**. The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a
+281.88 x 187.92 um box (52,970.9 um2, notch 112.752 x 93.96 um), 53.3% placed utilization over the L. The flow runs
+through the clock tree, global routing and detailed routing; the first detailed route ended with one violation and
+stopped in the fill step before writing its database (runs/route-first.rst, fixed since). GDS, views and the full
+sign-off run on a routed layout are still open, and every check that has not passed is listed in `signoff/pending`.
+The picture shows the placement on the frozen outline.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured so far, with the run and commit behind
-it. Timing figures are from estimated placement parasitics with ideal clocks, so they are estimates until the layout is
-routed and extracted. Every figure that rests on the SRAM macros' typical-only views is an estimate too.
+it. Figures that rest on the SRAM macros' typical-only views are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +0.92 ps placed, ideal clock | make place, runs/place-trial.rst, 2e56a2e |
-| hold at SS and FF, 5 ps | >= 0 | not run (no clock tree) | - |
-| max transition, data / clock | 150 ps / 80 ps | not run on a routed layout | - |
-| port budgets | per interface table | constraints pass the early sign-off checks | signoff --early on the placed database, 2e56a2e |
-| SLVT share | <= 32% of cells | 0.5% after placement of an earlier netlist (three candidates) | runs/place-abc-target.rst |
-| hold buffers | < 8% of cell area | not run | - |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -22.26 ps at global route (propagated clock, estimated parasitics) | make grt, runs/cts-balance.rst, 8708cc4 |
+| hold at SS and FF, 5 ps | >= 0 | -16.87 ps at global route | make grt, runs/cts-balance.rst, 8708cc4 |
+| max transition, data / clock | 150 ps / 80 ps | data: 8 pins over 150 ps at global route (worst 192 ps); clock: not measured on a routed layout | make grt, 8708cc4 |
+| port budgets | per interface table | constraints pass the early sign-off checks | signoff --early on the placed database, 80ce114 |
+| SLVT share | <= 32% of cells | 2.0% on the placed database | scripts/cell_budget.tcl, 80ce114 |
+| hold buffers | < 8% of cell area | 7.3% after the first tree (trial placement) | runs/cts-trial.rst |
 | static IR drop | <= 2.5% per rail | not run | - |
 | head latency, pins to pins | <= 7 cycles | 7 cycles | signoff bench, test=workload, 2e56a2e |
 | throughput | >= 99.5% | 100% | signoff bench, test=workload, 2e56a2e |
 | head decisions | >= 99.5% of cycles | 100% | signoff bench, test=headrate, 2e56a2e |
-| utilization over the L | 53% | 55.7% | scripts/check_floorplan.tcl on the placed database, 2e56a2e |
+| utilization over the L at freeze | 53% | 53.3% | scripts/check_floorplan.tcl and cell_budget.tcl, runs/place-freeze.rst, 80ce114 |
 | cells | about 50,000 | 55,634 (NONMIN_CANDIDATES = 2) | runs/size.rst, 258343f |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | signoff --only mutants, 2e56a2e |
 | line and branch coverage | 90% | 100%, 100% | signoff --only coverage, 2e56a2e |
+| detailed routing | no violation | 1 (M4 spacing between the two tables) | runs/route-first.rst, 8708cc4 |
 
 ## What is closed and what is open
 
-Closed: the specification, the review table, both Murphi models, the full RTL, the testbench with its reference model
-(all ten runs pass on the RTL, and on the synthesized netlist from three random starts and from all ones), coverage, mutants, constraints by
-mode, the four-state reset check (on the RTL and the synthesized netlist), the scan shift check through all eight chains
-(on the placed netlist), and the flow through detailed placement on
-the designed L floorplan with eight scan chains.
+Closed: the specification, the review table, both Murphi models, the full RTL, the testbench with its reference model,
+coverage (in CI) and mutants, constraints by mode, the four-state reset check, the scan shift check through all eight
+chains (on the placed netlist), RTL freeze and the outline, the clock tree with the macros on leaf buffers of their own
+and the ungated branch balanced, global routing with no overflow, and the scripts for GDS, views, the own sign-off
+checks and `make signoff`, each seen to fail on planted faults.
 
-Open, each listed in `signoff/pending`: clock tree, routing, hold, GDS and the hand-off views, the full sign-off run in
-both modes, and the project's own checks on the final layout: scan shift, four-state reset, clock slew, SLVT share,
-hold-buffer area and utilization. The level is flat, so flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table (doc/design_review.rst), among them
-that the congestion view's entries for VCs 1 to 3 never change a route under the deadlock-free VC rule.
+Open, each listed in `signoff/pending`: a detailed route that completes with fill, then GDS, views, the full sign-off
+run in both modes at every corner and the own checks on the final layout (scan shift, four-state reset, clock slew,
+SLVT share, hold-buffer area, ECO budget). Timing at global route misses setup by 22 ps on the cycle 2 route paths
+from `s2_vc` (fanout 576) and hold by 17 ps at the VC 3 bank inputs. The repair margin of finding R7 is applied at the
+macro inputs (5 ps), not on the shift paths, since the repair cannot target those alone. The tile is one flat level, so
+flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
+(doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route under the
+deadlock-free VC rule.
 
 ## Documents
 
@@ -52,28 +60,42 @@ that the congestion view's entries for VCs 1 to 3 never change a route under the
 - `doc/interface.rst`: ports, formats, registers and rules, written to verify from.
 - `doc/integration.rst`: notes for the top level.
 - `doc/design_review.rst`: review findings and the test or run that covers each.
-- `runs/`: the table of runs and a record of each run that decided something.
+- `runs/`: the table of runs and a record of each run that decided something; `runs/signoff.csv` holds the figures of
+  the last full sign-off run.
 
 ## Building and testing
 
 Tools needed on the machine: the `signoff` sign-off command (the project's sign-off, and the only source of SIGNOFF
-PASS), Yosys with its ABC, OpenROAD 26Q2 with OpenSTA, Verilator 5, the ASAP7 platform of OpenROAD-flow-scripts at
-`$FLOW_HOME/platforms/asap7`, jq, and for `make model` the Debian package rumur.
+PASS), Yosys with its ABC, OpenROAD 26Q2 with OpenSTA, Verilator 5, Icarus Verilog, KLayout's Python module
+(`$PYTHON_EXE`), the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, jq, ImageMagick for
+`make picture`, and for `make model` the Debian package rumur.
 
 The test command, run by CI on every landing:
 
     make test
 
 It runs `signoff run signoff/ipu.toml --only lock,design,bench,coverage,mutants`, the four-state reset check on the
-RTL (`scripts/four_state.sh`), the flow through placement
-(`make place`), the scan shift check (`scripts/scan_shift.sh`), `signoff run --early` on the placed database, the floorplan and scan check
-(`scripts/check_floorplan.tcl`), and that check on a database with planted faults, which must fail. It ends with a
-line `N passed, N failed`. A run from a clean clone of commit 6cc2788 with an empty HOME took 31 minutes with 8 threads, 23 of them in the
-flow, and ended `8 passed, 0 failed`.
+RTL (`scripts/four_state.sh`), the flow through placement (`make place`), the scan shift check
+(`scripts/scan_shift.sh`), `signoff run --early` on the placed database, the floorplan and scan check
+(`scripts/check_floorplan.tcl`) and the cell budget (`scripts/cell_budget.tcl`) on the placed database, and both of
+those on databases with planted faults, which must fail. It ends with a line `N passed, N failed`.
 
-Other targets: `make synth`, `make floorplan`, `make pdn`, `make place` (stages with checkpoints in `build/ipu/`, each
-redone when the content of its inputs changes), `make model` (the Murphi models and their faulty variants, outside
-CI), `make four-state` (the four-state reset check; `FOUR_STATE_NETLIST=FILE` runs it on a netlist),
-`make scan-shift` (flush and pseudo-random patterns through every chain traced in the database; `SCAN_DB=FILE` picks
-the database), and `make picture` (the layout picture above, generated by `scripts/layout_picture.tcl` from the placed database).
-`THREADS` pins the thread count of OpenROAD (default 4).
+The full build and sign-off, outside CI:
+
+    make signoff THREADS=8
+
+It builds the tile to GDS and the hand-off views, runs `signoff run signoff/ipu.toml --record`, and then the project's
+own checks on the final layout: scan shift through every chain, the four-state reset check on the final netlist, the
+cell budget (utilization, SLVT share, hold buffer area), the clock slew at every pin of the tree at every corner and
+mode (`scripts/clock_tree_report.tcl`, 80 ps), the ECO budget count (`scripts/eco_budget.tcl`) and the latency from
+the bench figure. The tile is one flat level, so flat timing across a hierarchy does not apply. It prints one line per
+check and fails unless every check passes.
+
+Stages, each a target with its checkpoint in `build/ipu/` and redone when the content of its inputs changes: `make
+synth`, `floorplan`, `pdn`, `place`, `cts` (clock tree and repair), `grt` (global routing and repair), `route`
+(detailed routing and fill, `final.odb`), `gds`, `views`
+(LEF abstract, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC per mode in `build/ipu/views/`). `THREADS` pins
+the thread count of OpenROAD (default 4). Other targets: `make model` (the Murphi models and their faulty variants),
+`make four-state` (`FOUR_STATE_NETLIST=FILE` picks a netlist), `make scan-shift` (`SCAN_DB=FILE` picks the database),
+`make signoff-faults` (the own sign-off checks against planted faults) and `make picture` (a layout picture from the
+final database; the picture above is from the placed database, made by the same script with `PICTURE_DB`).
