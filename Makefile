@@ -24,11 +24,11 @@ export DESIGN_FILES
 SETTINGS    := flow/common.tcl
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: all synth floorplan pdn place cts grt route clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route finish report clean FORCE
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-all: route
+all: finish
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -81,10 +81,13 @@ $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 CTS_SCRIPTS   := flow/cts.tcl
 GRT_SCRIPTS   := flow/grt.tcl
 ROUTE_SCRIPTS := flow/route.tcl
+FINISH_SCRIPTS := flow/finish.tcl flow/extract.tcl
 
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
-route: $(BUILD)/final.odb
+route: $(BUILD)/5_route.odb
+finish: $(BUILD)/final.odb
+report: $(BUILD)/reports/final_func.rpt $(BUILD)/reports/final_shift.rpt
 
 $(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
 	@$(STAMP) $@ $(BUILD)/3_place.odb $(CTS_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) -- "$$(openroad -version)"
@@ -103,9 +106,36 @@ $(BUILD)/5_grt.odb: $(BUILD)/grt.stamp
 $(BUILD)/route.stamp: $(BUILD)/5_grt.odb FORCE
 	@$(STAMP) $@ $(BUILD)/5_grt.odb $(ROUTE_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) -- "$$(openroad -version)"
 
-$(BUILD)/final.odb: $(BUILD)/route.stamp
+$(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	@mkdir -p $(BUILD)/logs
 	$(OPENROAD) -log $(BUILD)/logs/route.log flow/route.tcl
+
+# Repair on the routed tile: parasitics of the routed base in a session of
+# their own, then repair, routing of the touched nets and fill
+$(BUILD)/finish.stamp: $(BUILD)/5_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/5_route.odb $(FINISH_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) -- "$$(openroad -version)"
+
+$(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/finish.stamp
+	@mkdir -p $(BUILD)/logs
+	EXTRACT_DB=$(BUILD)/5_route.odb EXTRACT_SPEF=$(BUILD)/5_route.spef \
+	  $(OPENROAD) -log $(BUILD)/logs/extract_route.log flow/extract.tcl
+	$(OPENROAD) -log $(BUILD)/logs/finish.log flow/finish.tcl
+
+# Flow timing of the final layout, one session a mode
+$(BUILD)/final_spef.stamp: $(BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/final.odb flow/extract.tcl $(SETTINGS) -- "$$(openroad -version)"
+
+$(BUILD)/final.spef: $(BUILD)/final_spef.stamp
+	@mkdir -p $(BUILD)/logs
+	EXTRACT_DB=$(BUILD)/final.odb EXTRACT_SPEF=$@ \
+	  $(OPENROAD) -log $(BUILD)/logs/extract_final.log flow/extract.tcl
+
+$(BUILD)/report_%.stamp: $(BUILD)/final.spef FORCE
+	@$(STAMP) $@ $(BUILD)/final.spef flow/final_report.tcl $(CONSTRAINTS) $(SETTINGS) -- "$$(openroad -version)"
+
+$(BUILD)/reports/final_%.rpt: $(BUILD)/report_%.stamp
+	@mkdir -p $(BUILD)/reports
+	REPORT_MODE=$* $(OPENROAD) -log $@ flow/final_report.tcl > /dev/null
 
 # --------------------------------------------------------------------------
 # Other targets

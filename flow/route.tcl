@@ -1,5 +1,5 @@
 # ==========================================================================
-# route.tcl : detailed routing, fill and the final database
+# route.tcl : detailed routing
 # ==========================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -30,53 +30,10 @@ if {[file exists $build_dir/reports/route_drc.rpt]} {
 }
 puts "detailed route violations: $violations"
 
-# Checkpoint before anything that can stop the stage, since the route takes
-# over two hours
-write_db $build_dir/5_route_unfilled.odb
+write_db $build_dir/5_route.odb
 
+# The router's last violations go to a report that the finishing stage reads
+# again after its own routing; a route that left nets open stops here
 if {![design_is_routed]} {
   error "unrouted nets remain"
-}
-
-# --------------------------------------------------------------------------
-# Fill
-# --------------------------------------------------------------------------
-
-# Every free site gets a filler or decap cell, so that every row is filled
-# for the rule deck. Decap cells carry no signal metal, so they can go in
-# after routing.
-# The SLVT cells sit on their own implant, so each flavour brings its own
-# fillers (DPL-0050 otherwise)
-set fillers {}
-foreach vt $cell_vts {
-  foreach cell $fill_cells {
-    lappend fillers [regsub {_L$} $cell "_$vt"]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# --------------------------------------------------------------------------
-# Checks
-# --------------------------------------------------------------------------
-
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
-    }
-  }
-}
-foreach net {VDD VSS} {
-  if {![check_power_grid -net $net]} {
-    error "power grid of $net is broken"
-  }
-}
-
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-
-if {$violations > 0} {
-  error "detailed routing left $violations violations"
 }

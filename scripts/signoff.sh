@@ -88,10 +88,10 @@ budget_row() {
 # --------------------------------------------------------------------------
 
 if wanted build; then
-  if run build make gds views THREADS="$threads"; then
-    record build - pass "make gds views"
+  if run build make gds views report THREADS="$threads"; then
+    record build - pass "make gds views report"
   else
-    record build - FAIL "make gds views stopped, log in $logs/build.log"
+    record build - FAIL "make gds views report stopped, log in $logs/build.log"
   fi
 fi
 

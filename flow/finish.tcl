@@ -1,0 +1,231 @@
+# ==========================================================================
+# finish.tcl : post-route repair, fill and the final database
+# ==========================================================================
+
+# The repair works on extracted parasitics of the routed tile, and only the
+# nets that it touches are routed again, with the nets of the router's last
+# violations.
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build_dir/5_route.odb
+
+read_libs {slow fast}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+source $rc_script
+apply_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+proc functional_mode {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+proc both_modes {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+# --------------------------------------------------------------------------
+# Parasitics of the routed wires, from extract.tcl
+# --------------------------------------------------------------------------
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+
+puts "=== routed base, extracted parasitics"
+functional_mode
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+# Each instance's master and place before the repair, so that only the nets
+# of new, resized or moved cells lose their wires
+set before {}
+set nets_before {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set before $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict lappend nets_before $name [$net getName]
+    }
+  }
+}
+
+global_route -start_incremental
+
+# Slew first (both modes), then hold in the functional mode with 5 ps more
+# at the macro inputs as in the earlier stages, then setup, which keeps the
+# hold slack that it finds
+both_modes
+repair_design -slew_margin 35
+
+functional_mode
+set macro_clock_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_names [$inst getName]/clk
+  }
+}
+set_clock_uncertainty -hold 10 [get_pins $macro_clock_names]
+unset_dont_use $delay_cells
+repair_timing -hold -max_buffer_percent 4
+set_dont_use $delay_cells
+unset_clock_uncertainty -hold [get_pins $macro_clock_names]
+
+repair_timing -setup -setup_margin 2
+
+# Cells that the repair left alone are locked, so that legalization moves
+# only new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict get $before $name] eq $now && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires
+set touched {}
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq $now} continue
+    incr changed_cells
+  } else {
+    incr new_cells
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set removed_cells 0
+dict for {name nets} $nets_before {
+  if {[$block findInst $name] ne "NULL"} continue
+  incr removed_cells
+  foreach net_name $nets {
+    dict set touched $net_name 1
+  }
+}
+
+# The nets named in the router's last violations are routed again as well
+set marker_nets 0
+set report [open $build_dir/reports/route_drc.rpt]
+foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  # The report escapes brackets as the database does; try it bare as well
+  set found [$block findNet $name]
+  if {$found eq "NULL"} {
+    set found [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$found eq "NULL"} {
+    puts "repair: net $name of a routing violation is not in the database"
+    continue
+  }
+  set name [$found getName]
+  if {![dict exists $touched $name]} {
+    incr marker_nets
+  }
+  dict set touched $name 1
+}
+close $report
+
+set destroyed 0
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "repair: $new_cells new, $changed_cells resized or moved, $removed_cells removed cells;\
+  [dict size $touched] nets to route again ($marker_nets from violations), $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $build_dir/reports/finish_congestion.rpt
+
+# --------------------------------------------------------------------------
+# Detailed routing of the touched nets
+# --------------------------------------------------------------------------
+
+set_thread_count $::env(THREADS)
+set drc_report $build_dir/reports/finish_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+set violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  set violations [regexp -all -line {violation type} [read $report]]
+  close $report
+}
+puts "detailed route violations after repair: $violations"
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+
+# Every free site gets a filler or decap cell, so that every row is filled
+# for the rule deck. Decap cells carry no signal metal, so they go in after
+# routing. The SLVT cells sit on their own implant, so each flavour brings
+# its own fillers (DPL-0050 otherwise).
+set fillers {}
+foreach vt $cell_vts {
+  foreach cell $fill_cells {
+    lappend fillers [regsub {_L$} $cell "_$vt"]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "power grid of $net is broken"
+  }
+}
+
+# Violations that the router left are judged by the sign-off rule deck and
+# listed there; the stage writes the layout so that every check can run
+report_design_area
+write_db $build_dir/final.odb
+write_def $build_dir/final.def

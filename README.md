@@ -96,7 +96,9 @@ check and fails unless every check passes.
 
 Stages, each a target with its checkpoint in `build/ipu/` and redone when the content of its inputs changes: `make
 synth`, `floorplan`, `pdn`, `place`, `cts` (clock tree and repair), `grt` (global routing and repair), `route`
-(detailed routing and fill, `final.odb`), `gds`, `views`
+(detailed routing, `5_route.odb`), `finish` (repair on extracted parasitics, routing of the touched nets and fill,
+`final.odb`), `report` (the flow's timing of the final layout in each mode, `build/ipu/reports/final_*.rpt`), `gds`,
+`views`
 (LEF abstract, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC per mode in `build/ipu/views/`). `THREADS` pins
 the thread count of OpenROAD (default 4). Other targets: `make model` (the Murphi models and their faulty variants),
 `make four-state` (`FOUR_STATE_NETLIST=FILE` picks a netlist), `make scan-shift` (`SCAN_DB=FILE` picks the database),
