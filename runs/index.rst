@@ -9,7 +9,8 @@ Flow runs
 Every run that decided something is listed below, newest last. Timing is at
 SS. It uses estimated placement parasitics and ideal clocks up to
 placement, propagated clocks from the clock tree on, and global-route
-parasitics at global route. Hold is the functional mode's worst slack, at
+parasitics at global route and extracted parasitics after detailed
+routing. Hold is the functional mode's worst slack, at
 SS and FF together. Overflow and DRC are blank where the run stopped before
 global or detailed routing. Cells are those of the synthesized netlist.
 Each run has a record of its own in this folder.
@@ -30,6 +31,7 @@ same, global route                        global route  -36.97    -303.8      -4
 ungated branch balanced (8708cc4)         clock tree    -3.92     -57.8       -6.33      -         -    23,593       55,634  cts-balance
 same, global route                        global route  -22.26    -220.7      -16.87     0         -    23,756       55,634  cts-balance
 same, detailed route, stopped at fill     detailed      -         -           -          -         1    -            55,634  route-first
+same, detailed route again (647da5a)      detailed      -12.03    -24.45      -24.15     -         1    23,756       55,634  route-repair
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

@@ -1,0 +1,79 @@
+.. ==========================================================================
+.. route-repair.rst : detailed route and post-route repair of the tile
+.. ==========================================================================
+
+==========================================
+Detailed route and post-route repair
+==========================================
+
+``make route THREADS=12`` ran ``flow/route.tcl`` of commit 647da5a on the
+global-route database of run cts-balance (ungated branch balanced), the
+same database as run route-first. The router repeated that run's result
+exactly, down to its one marker:
+
+.. code-block:: text
+
+   [INFO DRT-0198] Complete detail routing.
+   Total number of vias = 773220.
+   [INFO DRT-0267] cpu time = 26:14:44, elapsed time = 02:28:20, memory = 27358.75 (MB), peak = 32176.24 (MB)
+   detailed route violations: 1
+
+   violation type: Metal Spacing
+           srcs: inst:u_route.u_local_table.local_table.u_macro net:u_route.group_data\[0\]
+           bbox = (37.5730, 79.7760) - (37.6640, 79.8240) on Layer M4
+
+The violations fell from 17,249 after the first iteration to 1,855, 981,
+30 and 3, and stayed at one from the seventh iteration on.
+
+1. Routed base
+==============
+
+``make finish`` extracted the routed base (``flow/extract.tcl``) and read
+it at SS and FF in the functional mode (scan enable held at 0). Setup came
+out 10 ps better than at global route and hold 7 ps worse:
+
+.. code-block:: text
+
+   worst slack max -12.03
+   worst slack min -24.15
+   tns max -24.45
+   tns min -509.99
+
+Six data pins were over the 150 ps slew limit, the worst at 189 ps on the
+input of a placement buffer (``place16803/A``).
+
+2. Repair
+=========
+
+The stage repaired slew to 35% under the limit in both modes (343 nets,
+381 buffers), hold with 5 ps more at the macro inputs (144 endpoints, 114
+hold buffers) and setup with 2 ps of margin (5 endpoints, 18 cells
+resized). Legalization moved only new and resized cells, the farthest by
+18.8 um:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 381 buffers in 332 nets.
+   [INFO RSZ-0032] Inserted 114 hold buffers.
+       final |       0 |      18 |        0 |      0 |     1 |    +0.0% |    4.458 | ...
+   repair: 495 new, 36 resized or moved, 0 removed cells; 1014 nets to route again (1 from violations), 519 wires removed
+
+3. Routing of the touched nets
+==============================
+
+The stage removed the wires of the 1,014 touched nets, closed the
+incremental global route and ran the detailed router again. Its first
+iteration worked over the whole tile, not only the touched nets, and took
+as long as in the full route:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 07:34:29, elapsed time = 00:40:49, memory = 30139.10 (MB), peak = 33957.89 (MB)
+   Total wire length = 688073 um.
+   [INFO DRT-0199]   Number of violations = 9246.
+
+Most of the markers were M2 and M3 spacing and shorts on M3 to M7, which
+the later iterations clear as in the full route. The repair stage thus
+costs about as much as a second detailed route (over an hour at 12
+threads) and is the longest stage after routing. The cause is not known
+yet.

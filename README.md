@@ -9,9 +9,10 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 
 The tile is **not signed off**. The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a
 281.88 x 187.92 um box (52,970.9 um2, notch 112.752 x 93.96 um), 53.3% placed utilization over the L. The flow runs
-through the clock tree, global routing and detailed routing; the first detailed route ended with one violation and
-stopped in the fill step before writing its database (runs/route-first.rst, fixed since). GDS, views and the full
-sign-off run on a routed layout are still open, and every check that has not passed is listed in `signoff/pending`.
+through the clock tree, global routing and detailed routing (one violation left, runs/route-repair.rst); on the
+extracted routed base setup misses by 12 ps and hold by 24 ps, and a post-route repair stage follows. GDS, views and
+the full sign-off run on a routed layout are still open, and every check that has not passed is listed in
+`signoff/pending`.
 The picture shows the placement on the frozen outline.
 
 ## Targets and results
@@ -21,9 +22,9 @@ it. Figures that rest on the SRAM macros' typical-only views are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -22.26 ps at global route (propagated clock, estimated parasitics) | make grt, runs/cts-balance.rst, 8708cc4 |
-| hold at SS and FF, 5 ps | >= 0 | -16.87 ps at global route | make grt, runs/cts-balance.rst, 8708cc4 |
-| max transition, data / clock | 150 ps / 80 ps | data: 8 pins over 150 ps at global route (worst 192 ps); clock: not measured on a routed layout | make grt, 8708cc4 |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -12.03 ps on the routed base, extracted, before post-route repair | make finish, runs/route-repair.rst, 647da5a |
+| hold at SS and FF, 5 ps | >= 0 | -24.15 ps on the routed base, extracted, before post-route repair | make finish, runs/route-repair.rst, 647da5a |
+| max transition, data / clock | 150 ps / 80 ps | data: 6 pins over 150 ps on the routed base (worst 189 ps); clock: not measured on a routed layout | make finish, runs/route-repair.rst, 647da5a |
 | port budgets | per interface table | constraints pass the early sign-off checks | signoff --early on the placed database, 80ce114 |
 | SLVT share | <= 32% of cells | 2.0% on the placed database | scripts/cell_budget.tcl, 80ce114 |
 | hold buffers | < 8% of cell area | 7.3% after the first tree (trial placement) | runs/cts-trial.rst |
@@ -35,7 +36,7 @@ it. Figures that rest on the SRAM macros' typical-only views are estimates.
 | cells | about 50,000 | 55,634 (NONMIN_CANDIDATES = 2) | runs/size.rst, 258343f |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | signoff --only mutants, 2e56a2e |
 | line and branch coverage | 90% | 100%, 100% | signoff --only coverage, 2e56a2e |
-| detailed routing | no violation | 1 (M4 spacing between the two tables) | runs/route-first.rst, 8708cc4 |
+| detailed routing | no violation | 1 (M4 spacing between the two tables) | runs/route-repair.rst, 647da5a |
 
 ## What is closed and what is open
 
@@ -45,10 +46,10 @@ chains (on the placed netlist), RTL freeze and the outline, the clock tree with 
 and the ungated branch balanced, global routing with no overflow, and the scripts for GDS, views, the own sign-off
 checks and `make signoff`, each seen to fail on planted faults.
 
-Open, each listed in `signoff/pending`: a detailed route that completes with fill, then GDS, views, the full sign-off
-run in both modes at every corner and the own checks on the final layout (scan shift, four-state reset, clock slew,
-SLVT share, hold-buffer area, ECO budget). Timing at global route misses setup by 22 ps on the cycle 2 route paths
-from `s2_vc` (fanout 576) and hold by 17 ps at the VC 3 bank inputs. The repair margin of finding R7 is applied at the
+Open, each listed in `signoff/pending`: the post-route repair with its fill, then GDS, views, the full sign-off run
+in both modes at every corner and the own checks on the final layout (scan shift, four-state reset, clock slew, SLVT
+share, hold-buffer area, ECO budget). The extracted routed base misses setup by 12 ps on the cycle 2 route paths from
+`s2_vc` (fanout 576) and hold by 24 ps, and one routing violation is left where the two route tables abut. The repair margin of finding R7 is applied at the
 macro inputs (5 ps), not on the shift paths, since the repair cannot target those alone. The tile is one flat level, so
 flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
 (doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route under the
