@@ -32,6 +32,7 @@ ungated branch balanced (8708cc4)         clock tree    -3.92     -57.8       -6
 same, global route                        global route  -22.26    -220.7      -16.87     0         -    23,756       55,634  cts-balance
 same, detailed route, stopped at fill     detailed      -         -           -          -         1    -            55,634  route-first
 same, detailed route again (647da5a)      detailed      -12.03    -24.45      -24.15     -         1    23,756       55,634  route-repair
+same, filled, sign-off probe (stopped)    detailed      -         -           -          -         1    23,756       55,634  signoff-probe
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged
