@@ -101,25 +101,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # The RTL drives scan_out low. The tie is removed once nothing else uses it.
+  # The RTL drives scan_out low, through a tie and the buffers that synthesis
+  # may add. Each cell of that chain that then drives nothing is removed,
+  # since its net keeps the port's name and would drive the port again in
+  # the written netlist.
   set tied [$scan_out getNet]
   $scan_out disconnect
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set drivers {}
     set loads 0
-    set ties {}
     foreach iterm [$tied getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
       } else {
         incr loads
       }
     }
-    if {$loads == 0} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
+    if {$loads > 0 || [llength $drivers] != 1} break
+    set driver [[lindex $drivers 0] getInst]
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
       }
-      odb::dbNet_destroy $tied
     }
+    if {[llength $inputs] > 1} break
+    set next "NULL"
+    if {[llength $inputs] == 1} {
+      set next [[lindex $inputs 0] getNet]
+    }
+    puts "scan chain $chain: removed [$driver getName] ([[$driver getMaster] getName]) from the old scan_out net"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tied
+    set tied $next
   }
   $scan_out connect $link
 
