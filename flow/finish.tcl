@@ -132,6 +132,44 @@ dict for {name nets} $nets_before {
   }
 }
 
+# Cells beside a new or moved cell lose their pins' access points, and the
+# router stops on them (DRT-1231) when their wires stay. Their nets are
+# routed again as well.
+set dbu [$block getDbUnitsPerMicron]
+set bucket_width [expr {2 * $dbu}]
+set buckets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bucket_width}]} {$x <= [$box xMax] / $bucket_width} {incr x} {
+    dict lappend buckets "[$box yMin],$x" $inst
+  }
+}
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  set box [$inst getBBox]
+  set left [expr {([$box xMin] - $dbu) / $bucket_width}]
+  set right [expr {([$box xMax] + $dbu) / $bucket_width}]
+  for {set x $left} {$x <= $right} {incr x} {
+    if {![dict exists $buckets "[$box yMin],$x"]} continue
+    foreach other [dict get $buckets "[$box yMin],$x"] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $dbu || [$other_box xMin] > [$box xMax] + $dbu} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] 1
+          incr neighbour_nets
+        }
+      }
+    }
+  }
+}
+
 # The nets named in the router's last violations are routed again as well
 set marker_nets 0
 set report [open $build_dir/reports/route_drc.rpt]
@@ -165,7 +203,8 @@ foreach net_name [dict keys $touched] {
   }
 }
 puts "repair: $new_cells new, $changed_cells resized or moved, $removed_cells removed cells;\
-  [dict size $touched] nets to route again ($marker_nets from violations), $destroyed wires removed"
+  [dict size $touched] nets to route again ($neighbour_nets beside them, $marker_nets from violations),\
+  $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/finish_congestion.rpt
 

@@ -72,8 +72,20 @@ as long as in the full route:
    Total wire length = 688073 um.
    [INFO DRT-0199]   Number of violations = 9246.
 
-Most of the markers were M2 and M3 spacing and shorts on M3 to M7, which
-the later iterations clear as in the full route. The repair stage thus
-costs about as much as a second detailed route (over an hour at 12
-threads) and is the longest stage after routing. The cause is not known
-yet.
+The second iteration left 4,007. The third stopped the stage after 8
+minutes, on pins of untouched cells:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin s4_write_data\[73\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_vc_buffer.u_route_queue.gen_vc\[1\].gen_entry\[108\].route_q\[7\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_vc_buffer.gen_flags\[3\].u_tail_flags.gen_row\[3\].gen_slot\[2\].flag_q$_DFFE_PP_/SE does not have access point
+   Error: finish.tcl, 179 DRT-1231
+
+The pins belong to cells whose wires were kept. The likely cause, not yet
+shown, is a new or moved cell beside such a cell, which takes the access
+points that its wires used. The stage now
+also removes the wires of every net on a cell in the same row within 1 um
+of a new or moved cell, so that those nets are routed again with fresh
+access. The rerun with that change had not ended when this record was
+written.
