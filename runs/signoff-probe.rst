@@ -59,7 +59,12 @@ port's name:
 
 Both nets carry the port's name, which the check reads as two drivers on
 the port bit. ``flow/scan_stitch.tcl`` now removes every cell of the old drive
-chain that is left driving nothing. The fix needs a new run from placement.
+chain that is left driving nothing. With the fix, ``make place`` (2 threads,
+commit 83bef66) removed one buffer and one tie per chain and gave the same
+slack as the placement at freeze (WNS -31.56 ps, TNS -79.22 ps), and
+``make scan-shift`` passed on it (8 chains, 0 mismatches, 211 s). The
+routed layout still carries the old chain: the fix needs a new run from
+placement.
 
 2. DRC, partial
 ===============
