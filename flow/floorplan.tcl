@@ -140,7 +140,11 @@ if {[llength $group_table] != 1 || [llength $local_table] != 1} {
   error "expected one group table and one local table"
 }
 place_on_track $group_table [expr {$spine_x - $group_w}] $table_y R0
-place_on_track $local_table [expr {$spine_x - $local_w}] [expr {$table_y - $local_h}] R0
+
+# The local table stands eight rows below the group table. Abutted, a wire to
+# the group table's lowest pin broke M4 spacing to the local table's edge.
+set table_gap [expr {8 * $row_height}]
+place_on_track $local_table [expr {$spine_x - $local_w}] [expr {$table_y - $table_gap - $local_h}] R0
 
 # --------------------------------------------------------------------------
 # Pins

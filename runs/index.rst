@@ -34,6 +34,7 @@ same, detailed route, stopped at fill     detailed      -         -           - 
 same, detailed route again (647da5a)      detailed      -12.03    -24.45      -24.15     -         1    23,756       55,634  route-repair
 same, filled, sign-off probe (stopped)    detailed      -         -           -          -         1    23,756       55,634  signoff-probe
 scan_out drive chain removed (83bef66)    placement     -31.56    -79.22      -          -         -    22,332       55,634  signoff-probe
+tables 2.16 um apart                      placement     -1.22     -2.13       -          -         -    22,348       55,634  place-table-gap
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged
