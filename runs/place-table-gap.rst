@@ -16,10 +16,10 @@ places the local table eight rows (2.16 um) lower:
    [INFO MPL-0035] Macro u_route.u_group_table.group_table.u_macro placed. Bounding box (37.640um, 79.776um), (46.000um, 121.776um). Orientation R0
    [INFO MPL-0035] Macro u_route.u_local_table.local_table.u_macro placed. Bounding box (31.370um, 71.616um), (46.000um, 77.616um). Orientation R0
 
-``make place THREADS=3`` ran from synthesis with this floorplan and the
+``make place THREADS=3`` ran from the floorplan on, with this floorplan and the
 scan stitch of commit 83bef66, in a separate build folder. The 2 um macro
-halos leave the gap empty of cells. The placement checks pass, and the
-cycle 2 route paths came out with less negative slack than at freeze:
+halos leave the gap empty of cells. The placement checks pass, and setup
+came out less negative than at freeze:
 
 ==========================  ================  ====================
 figure                      at freeze         with the gap
