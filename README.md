@@ -50,7 +50,8 @@ Open, each listed in `signoff/pending`: the post-route repair with its fill, the
 in both modes at every corner and the own checks on the final layout (scan shift, four-state reset, clock slew, SLVT
 share, hold-buffer area, ECO budget). The extracted routed base misses setup by 12 ps on the cycle 2 route paths from
 `s2_vc` (fanout 576) and hold by 24 ps, and one routing violation is left where the two route tables abut. The
-scan stitch left a second driver on each `scan_out` bit (runs/signoff-probe.rst); the fix needs a run from placement. The repair margin of finding R7 is applied at the
+scan stitch left a second driver on each `scan_out` bit (runs/signoff-probe.rst). Both are fixed at placement (a
+2.16 um gap between the tables, runs/place-table-gap.rst, and the stitch fix), and the routed layout predates them. The repair margin of finding R7 is applied at the
 macro inputs (5 ps), not on the shift paths, since the repair cannot target those alone. The tile is one flat level, so
 flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
 (doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route under the
