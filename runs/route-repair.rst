@@ -87,5 +87,16 @@ shown, is a new or moved cell beside such a cell, which takes the access
 points that its wires used. The stage now
 also removes the wires of every net on a cell in the same row within 1 um
 of a new or moved cell, so that those nets are routed again with fresh
-access. The rerun with that change had not ended when this record was
-written.
+access. The rerun with that change (commit 2059a3e, 3,656 nets routed
+again, 2,642 of them beside repaired cells) left 13,663 markers after the
+first iteration and 4,130 after the second, and stopped in the third
+again, on the same pins:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin s4_write_data\[73\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_vc_buffer.u_route_queue.gen_vc\[1\].gen_entry\[108\].route_q\[7\]$_DFF_P_/D does not have access point
+
+So the neighbour rule does not reach these pins, and the cause is still
+open. Next to try: remove the wires of the nets on exactly these pins, or
+read the pins' surroundings in the routed base.
