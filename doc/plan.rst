@@ -142,10 +142,13 @@ BUFx12 of its own beside the pin, fed from the net that feeds the nearest
 leaf buffer of the ungated tree, which clocks the macro at the leaf level.
 Clock wires over 50 um are rebuffered, so that every clock pin stays under
 80 ps at SS. The tree builder leaves the ungated registers and the macros
-about 50 ps ahead of the gated registers, so BUFx12 stages are added at the
-root of the ungated branch until the two mean arrivals agree within 12 ps.
-Port budgets count from the mean arrival, so this keeps the macros and the
-port registers near it.
+about 40 to 60 ps ahead of the gated registers, so BUFx12 stages are added
+at the root of the ungated branch until the two mean arrivals agree within
+12 ps, or until one more stage would take the ungated mean past the gated
+one. Port budgets count from the mean arrival, so this keeps the
+macros and the port registers near it. A stage past the gated mean would
+clock the banks after the registers that write them, which costs every
+bank input another hold buffer.
 
 The reset is synchronous. ``rst_n`` is registered once near its pin and
 fanned out through a second register stage. ``xb_req``, ``xb_valid`` and

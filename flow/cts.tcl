@@ -159,10 +159,12 @@ repair_clock_nets -max_wire_length 50
 # --------------------------------------------------------------------------
 
 # The tree builder balances the gated branches against the ungated ones
-# coarsely, and leaves the ungated registers and the macros about 60 ps
-# ahead of the gated ones at SS. Port budgets count from the mean arrival,
-# so the ungated branch is delayed at its root until both means agree
-# within half a buffer delay.
+# coarsely, and leaves the ungated registers and the macros about 40 to
+# 60 ps ahead of the gated ones at SS. Port budgets count from the mean
+# arrival, so the ungated branch is delayed at its root, one buffer at a
+# time, while its mean stays at or below the gated mean. A stage past the
+# gated mean would clock the banks after the registers that write them and
+# cost each bank input another hold buffer.
 proc gated_sink {iterm} {
   set net [$iterm getNet]
   while {1} {
@@ -235,13 +237,23 @@ while {1} {
 set ungated_root [$net getName]
 
 set delay_index 0
+set stage_delay 0.0
+set previous_mean ""
 while {1} {
   estimate_parasitics -placement
   set gated_mean [mean_arrival $gated_pins]
   set ungated_mean [mean_arrival $ungated_pins]
+  if {$previous_mean ne ""} {
+    set stage_delay [expr {$ungated_mean - $previous_mean}]
+  }
+  set previous_mean $ungated_mean
   puts [format "mean clock arrival: gated %.1f ps (%d), ungated %.1f ps (%d), ungated root %s" \
     $gated_mean [llength $gated_pins] $ungated_mean [llength $ungated_pins] $ungated_root]
   if {$ungated_mean > $gated_mean - 12.0 || $delay_index >= 6} {
+    break
+  }
+  if {$ungated_mean + $stage_delay > $gated_mean} {
+    puts [format "next stage (%.1f ps) would pass the gated mean" $stage_delay]
     break
   }
   set root_driver [[[$block findNet $ungated_root] getFirstOutput] getInst]
