@@ -132,44 +132,6 @@ dict for {name nets} $nets_before {
   }
 }
 
-# Cells beside a new or moved cell lose their pins' access points, and the
-# router stops on them (DRT-1231) when their wires stay. Their nets are
-# routed again as well.
-set dbu [$block getDbUnitsPerMicron]
-set bucket_width [expr {2 * $dbu}]
-set buckets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bucket_width}]} {$x <= [$box xMax] / $bucket_width} {incr x} {
-    dict lappend buckets "[$box yMin],$x" $inst
-  }
-}
-set neighbour_nets 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-  set box [$inst getBBox]
-  set left [expr {([$box xMin] - $dbu) / $bucket_width}]
-  set right [expr {([$box xMax] + $dbu) / $bucket_width}]
-  for {set x $left} {$x <= $right} {incr x} {
-    if {![dict exists $buckets "[$box yMin],$x"]} continue
-    foreach other [dict get $buckets "[$box yMin],$x"] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $dbu || [$other_box xMin] > [$box xMax] + $dbu} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {![dict exists $touched [$net getName]]} {
-          dict set touched [$net getName] 1
-          incr neighbour_nets
-        }
-      }
-    }
-  }
-}
-
 # The nets named in the router's last violations are routed again as well
 set marker_nets 0
 set report [open $build_dir/reports/route_drc.rpt]
@@ -191,6 +153,78 @@ foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
 }
 close $report
 
+# An M2 stub that lies wholly inside an M2 pin of its own net splits the
+# pin's connection at a point that is not an access point. The router stops
+# on such a pin (DRT-1231) when the edge of one of its work regions falls
+# between the stub's ends, so these nets are routed again as well.
+set m2_terms {}
+proc has_m2_shape {mterm} {
+  global m2_terms
+  set key "[[$mterm getMaster] getName]/[$mterm getName]"
+  if {![dict exists $m2_terms $key]} {
+    set found 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+          set found 1
+        }
+      }
+    }
+    dict set m2_terms $key $found
+  }
+  return [dict get $m2_terms $key]
+}
+
+set stub_nets 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    if {[has_m2_shape [$iterm getMTerm]]} {
+      set box [$iterm getBBox]
+      lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $pin_boxes] == 0} continue
+  set stub 0
+  set layer ""
+  set previous ""
+  $decoder begin $wire
+  while {!$stub} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                      $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$layer eq "M2" && $previous ne "" && $point ne $previous} {
+        lassign $previous x1 y1
+        lassign $point x2 y2
+        foreach box $pin_boxes {
+          lassign $box left bottom right top
+          if {min($x1, $x2) >= $left && max($x1, $x2) <= $right && min($y1, $y2) >= $bottom && max($y1, $y2) <= $top} {
+            set stub 1
+          }
+        }
+      }
+      set previous $point
+    }
+  }
+  if {$stub} {
+    dict set touched [$net getName] 1
+    incr stub_nets
+  }
+}
+
 set destroyed 0
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
@@ -203,7 +237,7 @@ foreach net_name [dict keys $touched] {
   }
 }
 puts "repair: $new_cells new, $changed_cells resized or moved, $removed_cells removed cells;\
-  [dict size $touched] nets to route again ($neighbour_nets beside them, $marker_nets from violations),\
+  [dict size $touched] nets to route again ($marker_nets from violations, $stub_nets with stubs in a pin),\
   $destroyed wires removed"
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/finish_congestion.rpt
