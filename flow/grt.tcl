@@ -43,36 +43,42 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 # Repair on global-route parasitics
 # --------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-functional_mode
-report_worst_slack -max
-report_worst_slack -min
-
-both_modes
-repair_design -slew_margin 35
-
-functional_mode
-repair_timing -setup -setup_margin 5
-
-# Hold in the functional mode, with 5 ps more at the macro inputs, as
-# after the tree
+# Two rounds of repair, each followed by legalization and a full global
+# route. An incremental route of the repaired nets gave them detours that
+# cost 50 ps on the worst path (-75.8 ps, against -26.5 ps for a full route
+# of the same placement), and the detailed router follows those guides.
 set macro_clock_names {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macro_clock_names [$inst getName]/clk
   }
 }
-set_clock_uncertainty -hold 10 [get_pins $macro_clock_names]
-unset_dont_use $delay_cells
-repair_timing -hold -max_buffer_percent 12
-set_dont_use $delay_cells
-unset_clock_uncertainty -hold [get_pins $macro_clock_names]
 
-# Nets that legalization moves are routed again, and only those
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_incremental.rpt
-check_placement -verbose
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  puts "=== repair round $round"
+  functional_mode
+  report_worst_slack -max
+  report_worst_slack -min
+
+  both_modes
+  repair_design -slew_margin 35
+
+  functional_mode
+  repair_timing -setup -setup_margin 5
+
+  # Hold in the functional mode, with 5 ps more at the macro inputs, as
+  # after the tree
+  set_clock_uncertainty -hold 10 [get_pins $macro_clock_names]
+  unset_dont_use $delay_cells
+  repair_timing -hold -max_buffer_percent 12
+  set_dont_use $delay_cells
+  unset_clock_uncertainty -hold [get_pins $macro_clock_names]
+
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/grt_congestion_$round.rpt
+}
 
 # --------------------------------------------------------------------------
 # Reports
