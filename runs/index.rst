@@ -35,6 +35,9 @@ same, detailed route again (647da5a)      detailed      -12.03    -24.45      -2
 same, filled, sign-off probe (stopped)    detailed      -         -           -          -         1    23,756       55,634  signoff-probe
 scan_out drive chain removed (83bef66)    placement     -31.56    -79.22      -          -         -    22,332       55,634  signoff-probe
 tables 2.16 um apart                      placement     -1.22     -2.13       -          -         -    22,348       55,634  place-table-gap
+tree stopped short of gated mean          clock tree    -2.70     -12.91      -4.09      -         -    23,834       55,634  route-table-gap
+same, global route, one round             global route  -75.82    -1,874.0    -38.63     0         -    23,959       55,634  route-table-gap
+same, global route, two rounds            global route  -76.70    -1,264.1    -1.97      0         -    23,999       55,634  route-table-gap
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

@@ -1,0 +1,116 @@
+.. ==========================================================================
+.. route-table-gap.rst : tree, global and detailed route of the table gap
+.. ==========================================================================
+
+==============================================
+Tree and routes of the table gap placement
+==============================================
+
+The placement of run place-table-gap (commit c6847ec, with the scan_out
+fix) was taken through the clock tree, global route and detailed route
+with 12 threads. Two stage scripts changed on the way, and the post-route
+repair got a new rule for the nets that it routes again.
+
+1. Clock tree
+=============
+
+The first run of ``flow/cts.tcl`` (commit b958ac4) stopped in hold repair:
+
+.. code-block:: text
+
+   mean clock arrival: gated 504.5 ps (9398), ungated 465.4 ps (1878), ungated root delaynet_90_core_clk
+   mean clock arrival: gated 504.5 ps (9398), ungated 488.9 ps (1878), ungated root delaynet_90_core_clk
+   mean clock arrival: gated 504.5 ps (9398), ungated 512.4 ps (1878), ungated root delaynet_90_core_clk
+   ...
+           0 |       0 |       0 |            0 |    +0.0% | -123.613 | -227091.703 | u_vc_buffer.u_bank_v3_odd.u_macro/wd_in[79]
+       final |     448 |    8973 |            0 |    +3.9% | -50.522 | -4711.228 | u_vc_buffer.u_bank_v3_even.u_macro/wd_in[8]
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The balancing loop stopped once the ungated mean was no more than 12 ps
+below the gated mean. On this placement the stage delay (23.5 ps) took it
+from 15.6 ps below to 7.9 ps above, so the banks, which hang on the
+ungated branch, were clocked after the registers that write them, and each
+bank input needed more hold buffers than the cap allows. On the earlier
+placement the same loop had stopped 6.2 ps below.
+
+The loop now also stops when one more stage would take the ungated mean
+past the gated mean (commit 5415dfe). The rerun stopped at 488.9 ps:
+
+.. code-block:: text
+
+   next stage (23.5 ps) would pass the gated mean
+        final |     207 |    8044 |            0 |    +3.5% |   0.006 |   0.000 | u_route.u_congestion.broadcast_data[51]$_DFF_P_/D
+   worst slack max -2.70
+   worst slack min -4.09
+
+2. Global route
+===============
+
+The first global-route run repaired setup to +5.3 ps on global-route
+parasitics, legalized, and routed the moved nets incrementally. It ended
+far worse than the repair had left it, with ten clock pins of one staging
+leaf at 203 to 206 ps among the slew violations. A full global route of the same database, read
+alone, gave -26.5 ps. The stage now runs two rounds of repair, each ending
+in legalization and a full global route (commit 4099770).
+
+The table compares the two scripts at the end of the stage (SS, functional
+mode, global-route parasitics).
+
+===========================  ===============  ===============
+figure                       one round        two rounds
+===========================  ===============  ===============
+setup WNS                    -75.82 ps        -76.70 ps
+setup TNS                    -1,874.0 ps      -1,264.1 ps
+hold WNS                     -38.63 ps        -1.97 ps
+hold TNS                     -228.95 ps       -7.81 ps
+slew and load violations     69               48
+clock pins among them        10               0
+design area                  23,959 um2       23,999 um2
+overflow                     0                0
+===========================  ===============  ===============
+
+The second round started at -27.57 ps, and the full route after it took
+the worst path back to -76.70 ps. The worst paths in both runs are the
+fanout of ``u_route.s2_vc[0]`` to the candidate bases, whose global route
+swings by 50 ps from one route to the next. It is left to the repair on
+extracted parasitics after detailed routing.
+
+3. Nets routed again after the repair
+=====================================
+
+The post-route repair of run route-repair stopped twice in the third
+iteration of its detailed route, on pins of cells that the repair had not
+touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin s4_write_data\[73\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_vc_buffer.u_route_queue.gen_vc\[1\].gen_entry\[108\].route_q\[7\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_vc_buffer.gen_flags\[3\].u_tail_flags.gen_row\[3\].gen_slot\[2\].flag_q$_DFFE_PP_/SE does not have access point
+
+The repair was replayed on the routed base of that run without detailed
+routing, and ``pin_access`` was run on the result. The three pins kept the
+access points of the first route (for s4_write_data[73] D, x = 160.749 um
+on M2). Pin access run again on the unchanged base also gave every one of
+its 248,054 pins the same preferred access point. The rule of commit
+2059a3e, which routed again the nets of cells beside repaired cells, rested
+on a wrong cause and was removed.
+
+The wire of each failing net ends in a short M2 stub that lies wholly
+inside the pin:
+
+.. code-block:: text
+
+   New path: layer M2, point 160605 115983, point(ext) 160740 115983
+   New path: layer M2, point 160740 115983, point(ext) 160749 115983
+
+The point at 160.740 um lies inside the pin (160.718 to 160.870 um) and is
+not an access point. The router's search for the pins of a net in a work
+region starts from such points, and where the edge of the region falls
+between the stub's ends it finds the pin but no access point inside the
+region. ``flow/finish.tcl`` now routes again every net with an M2 segment
+wholly inside an M2 pin of the same net (commit 4619e43). On the routed
+base of run route-repair the rule flags 449 nets (390 scan enable nets on
+SE pins, 22 D, 22 clock gate CLK, 14 SI and one XOR input), the three
+failing nets among them, and the repair then routes 1,463 nets again
+instead of 3,656.
