@@ -114,3 +114,8 @@ base of run route-repair the rule flags 449 nets (390 scan enable nets on
 SE pins, 22 D, 22 clock gate CLK, 14 SI and one XOR input), the three
 failing nets among them, and the repair then routes 1,463 nets again
 instead of 3,656.
+
+A broader rule, which also counted any M2 wire point inside such a pin
+other than the pin's preferred access point, flagged 13,164 nets on the
+same base. Only stubs failed in the two stopped runs, so the narrower rule
+was kept.
