@@ -38,6 +38,7 @@ tables 2.16 um apart                      placement     -1.22     -2.13       - 
 tree stopped short of gated mean          clock tree    -2.70     -12.91      -4.09      -         -    23,834       55,634  route-table-gap
 same, global route, one round             global route  -75.82    -1,874.0    -38.63     0         -    23,959       55,634  route-table-gap
 same, global route, two rounds            global route  -76.70    -1,264.1    -1.97      0         -    23,999       55,634  route-table-gap
+same, detailed route, extracted           detailed      -60.79    -955.4      -13.56     -         0    23,999       55,634  route-table-gap
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

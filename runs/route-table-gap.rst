@@ -119,3 +119,38 @@ A broader rule, which also counted any M2 wire point inside such a pin
 other than the pin's preferred access point, flagged 13,164 nets on the
 same base. Only stubs failed in the two stopped runs, so the narrower rule
 was kept.
+
+4. Detailed route
+=================
+
+``make route THREADS=12`` routed the two-round global-route database with
+no violation left, the first clean route of the tile. The one marker of
+the earlier runs, between the two tables, is gone with the 2.16 um gap.
+
+.. code-block:: text
+
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 691067 um.
+   Total number of vias = 785983.
+   [INFO DRT-0267] cpu time = 26:51:14, elapsed time = 02:34:35, memory = 27300.70 (MB), peak = 31812.64 (MB)
+   detailed route violations: 0
+
+The violations fell from 16,609 after the first iteration to 1,810, 1,059,
+14, 2 and 2, and to none in the seventh.
+
+Extracted and read at SS and FF in the functional mode by ``make finish``,
+the routed base misses setup by 60.79 ps (TNS -955.42 ps) on the fanout of
+``u_route.s2_vc[0]``, as the global route had foreseen, and hold by
+13.56 ps (TNS -223.62 ps), with 75 slew and load violations (the worst
+210 ps).
+
+5. Post-route repair
+====================
+
+The repair on those parasitics inserted 453 buffers in 413 nets for slew,
+189 hold buffers (hold +0.032 ps at the macro inputs' 10 ps) and resized
+201 cells for setup, which it brought to +2.00 ps before routing again:
+
+.. code-block:: text
+
+   repair: 643 new, 219 resized or moved, 0 removed cells; 2206 nets to route again (0 from violations, 461 with stubs in a pin), 1563 wires removed
