@@ -9,10 +9,10 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 
 The tile is **not signed off**. The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a
 281.88 x 187.92 um box (52,970.9 um2, notch 112.752 x 93.96 um), 53.3% placed utilization over the L. The flow runs
-through the clock tree, global routing and detailed routing (one violation left, runs/route-repair.rst); on the
-extracted routed base setup misses by 12 ps and hold by 24 ps, and a post-route repair stage follows. GDS, views and
-the full sign-off run on a routed layout are still open, and every check that has not passed is listed in
-`signoff/pending`.
+through the clock tree, global routing and detailed routing, which now ends with no violation (runs/route-table-gap.rst,
+commit 4099770). On the extracted routed base setup misses by 61 ps and hold by 14 ps. The post-route repair stage
+brings both to their margins on those parasitics and then routes the touched nets again; a final layout from it, GDS,
+views and the full sign-off run are still open, and every check that has not passed is listed in `signoff/pending`.
 The picture shows the placement on the frozen outline.
 
 ## Targets and results
@@ -22,9 +22,9 @@ it. Figures that rest on the SRAM macros' typical-only views are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -12.03 ps on the routed base, extracted, before post-route repair | make finish, runs/route-repair.rst, 647da5a |
-| hold at SS and FF, 5 ps | >= 0 | -24.15 ps on the routed base, extracted, before post-route repair | make finish, runs/route-repair.rst, 647da5a |
-| max transition, data / clock | 150 ps / 80 ps | data: 6 pins over 150 ps on the routed base (worst 189 ps); clock: not measured on a routed layout | make finish, runs/route-repair.rst, 647da5a |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -60.79 ps on the routed base, extracted, before post-route repair; +2.00 ps after repair, before routing again | make finish, runs/route-table-gap.rst, 4099770 |
+| hold at SS and FF, 5 ps | >= 0 | -13.56 ps on the routed base, extracted, before post-route repair; +0.032 ps after repair (10 ps at the macro inputs), before routing again | make finish, runs/route-table-gap.rst, 4099770 |
+| max transition, data / clock | 150 ps / 80 ps | data: 75 slew and load violations on the routed base (worst 210 ps), 453 buffers inserted by the repair; clock: not measured on a routed layout | make finish, runs/route-table-gap.rst, 4099770 |
 | port budgets | per interface table | constraints pass the early sign-off checks | signoff --early on the placed database, 80ce114 |
 | SLVT share | <= 32% of cells | 2.0% on the placed database | scripts/cell_budget.tcl, 80ce114 |
 | hold buffers | < 8% of cell area | 7.3% after the first tree (trial placement) | runs/cts-trial.rst |
@@ -36,7 +36,7 @@ it. Figures that rest on the SRAM macros' typical-only views are estimates.
 | cells | about 50,000 | 55,634 (NONMIN_CANDIDATES = 2) | runs/size.rst, 258343f |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | signoff --only mutants, 2e56a2e |
 | line and branch coverage | 90% | 100%, 100% | signoff --only coverage, 2e56a2e |
-| detailed routing | no violation | 1 (M4 spacing between the two tables) | runs/route-repair.rst, 647da5a |
+| detailed routing | no violation | 0 (691.1 mm, 785,983 vias, 2 h 35 min at 12 threads) | make route, runs/route-table-gap.rst, 4099770 |
 
 ## What is closed and what is open
 
@@ -46,12 +46,13 @@ chains (on the placed netlist), RTL freeze and the outline, the clock tree with 
 and the ungated branch balanced, global routing with no overflow, and the scripts for GDS, views, the own sign-off
 checks and `make signoff`, each seen to fail on planted faults.
 
-Open, each listed in `signoff/pending`: the post-route repair with its fill, then GDS, views, the full sign-off run
-in both modes at every corner and the own checks on the final layout (scan shift, four-state reset, clock slew, SLVT
-share, hold-buffer area, ECO budget). The extracted routed base misses setup by 12 ps on the cycle 2 route paths from
-`s2_vc` (fanout 576) and hold by 24 ps, and one routing violation is left where the two route tables abut. The
-scan stitch left a second driver on each `scan_out` bit (runs/signoff-probe.rst). Both are fixed at placement (a
-2.16 um gap between the tables, runs/place-table-gap.rst, and the stitch fix), and the routed layout predates them. The repair margin of finding R7 is applied at the
+Open, each listed in `signoff/pending`: the post-route repair's final layout with its fill, then GDS, views, the full
+sign-off run in both modes at every corner and the own checks on the final layout (scan shift, four-state reset, clock
+slew, SLVT share, hold-buffer area, ECO budget). The extracted routed base misses setup by 61 ps on the cycle 2 route
+paths from `s2_vc` (fanout 576) and hold by 14 ps. The table gap and the scan stitch fix are in this route, and its
+detailed route is clean. The post-route repair routes again every net with an M2 stub inside a pin of its own net, since
+such stubs stopped its earlier routes (DRT-1231); no repair route with this rule has ended yet.
+The repair margin of finding R7 is applied at the
 macro inputs (5 ps), not on the shift paths, since the repair cannot target those alone. The tile is one flat level, so
 flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
 (doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route under the
