@@ -154,3 +154,8 @@ The repair on those parasitics inserted 453 buffers in 413 nets for slew,
 .. code-block:: text
 
    repair: 643 new, 219 resized or moved, 0 removed cells; 2206 nets to route again (0 from violations, 461 with stubs in a pin), 1563 wires removed
+
+The repair's route passed its third iteration, where both earlier repair
+routes had stopped with DRT-1231, with no error. The violations fell from
+12,142 after the first iteration to 4,071 and 3,970; the first iteration
+took 45 minutes, as before, since the router visits the whole tile again.
