@@ -39,6 +39,7 @@ tree stopped short of gated mean          clock tree    -2.70     -12.91      -4
 same, global route, one round             global route  -75.82    -1,874.0    -38.63     0         -    23,959       55,634  route-table-gap
 same, global route, two rounds            global route  -76.70    -1,264.1    -1.97      0         -    23,999       55,634  route-table-gap
 same, detailed route, extracted           detailed      -60.79    -955.4      -13.56     -         0    23,999       55,634  route-table-gap
+same, post-route repair, final layout     final         -76.32    -1,138.4    -7.67      -         0    24,059       55,634  route-table-gap
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

@@ -159,3 +159,42 @@ The repair's route passed its third iteration, where both earlier repair
 routes had stopped with DRT-1231, with no error. The violations fell from
 12,142 after the first iteration to 4,071 and 3,970; the first iteration
 took 45 minutes, as before, since the router visits the whole tile again.
+
+The route then went on to 19, 5 and 5 violations and to none in its eighth
+iteration. Fill (117,326 cells) and the supply checks passed, and the stage
+wrote ``final.odb``:
+
+.. code-block:: text
+
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 689383 um.
+   Total number of vias = 794265.
+   [INFO DRT-0267] cpu time = 27:36:05, elapsed time = 02:37:06, memory = 30412.38 (MB), peak = 34722.53 (MB)
+   detailed route violations after repair: 0
+   Design area 24059 um^2 46% utilization.
+
+The repair's route, like the full route, took two and a half hours, since
+every iteration visits the whole tile.
+
+6. Final layout
+===============
+
+``make report`` extracted ``final.odb`` and timed it per mode at SS and FF
+(``build/ipu/reports/final_*.rpt``):
+
+.. code-block:: text
+
+   functional   worst slack max -76.32   tns max -1138.37   worst slack min -7.67   tns min -13.82
+   shift        worst slack max 5535.25  tns max 0.00       worst slack min -0.71   tns min -0.71
+   _53298_/A1     150.00  178.36  -28.36 (VIOLATED)
+   place20055/A   150.00  178.35  -28.35 (VIOLATED)
+   place19283/A   150.00  152.39   -2.39 (VIOLATED)
+
+The repair had brought setup to +2.00 ps on the routed base's parasitics,
+and routing its nets again took the fanout of ``u_route.s2_vc[0]`` back to
+-76.32 ps. That path runs through a chain of ten buffers, one of them a BUFx2
+with a 71 ps output slew (``wire36364``), on the way to the candidate
+bases, so its delay follows the route of each of its nets. Repair on the
+rerouted parasitics alone does not converge on it, and a fix belongs in the
+placement or the RTL (a register copy of ``s2_vc`` for each group of
+candidates). Not run: GDS, views and the sign-off command on this layout.

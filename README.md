@@ -5,15 +5,15 @@ Planigale-IPU is the input port tile of a 64-port dragonfly switch, built flat i
 chooses an output for every head flit with a UGAL-style adaptive choice over two route tables and a congestion view,
 and sends granted flits to the crossbar. The outline is an L whose northeast notch holds the port's link layer.
 
-![Placed tile](doc/ipu_place.png)
+![Routed tile](doc/ipu_layout.png)
 
 The tile is **not signed off**. The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a
 281.88 x 187.92 um box (52,970.9 um2, notch 112.752 x 93.96 um), 53.3% placed utilization over the L. The flow runs
-through the clock tree, global routing and detailed routing, which now ends with no violation (runs/route-table-gap.rst,
-commit 4099770). On the extracted routed base setup misses by 61 ps and hold by 14 ps. The post-route repair stage
-brings both to their margins on those parasitics and then routes the touched nets again; a final layout from it, GDS,
-views and the full sign-off run are still open, and every check that has not passed is listed in `signoff/pending`.
-The picture shows the placement on the frozen outline.
+from RTL to a filled final layout with no routing violation (runs/route-table-gap.rst, commit 4099770 and later). On
+it setup misses by 76 ps on the fanout of `u_route.s2_vc[0]` and hold by 8 ps, and three data pins exceed 150 ps. GDS,
+views and the full sign-off run on this layout are still open, and every check that has not passed is listed in
+`signoff/pending`.
+The picture shows the final layout (`make picture`).
 
 ## Targets and results
 
@@ -22,9 +22,9 @@ it. Figures that rest on the SRAM macros' typical-only views are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -60.79 ps on the routed base, extracted, before post-route repair; +2.00 ps after repair, before routing again | make finish, runs/route-table-gap.rst, 4099770 |
-| hold at SS and FF, 5 ps | >= 0 | -13.56 ps on the routed base, extracted, before post-route repair; +0.032 ps after repair (10 ps at the macro inputs), before routing again | make finish, runs/route-table-gap.rst, 4099770 |
-| max transition, data / clock | 150 ps / 80 ps | data: 75 slew and load violations on the routed base (worst 210 ps), 453 buffers inserted by the repair; clock: not measured on a routed layout | make finish, runs/route-table-gap.rst, 4099770 |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -76.32 ps, TNS -1,138.4 ps on the final layout, extracted (functional mode) | make report, runs/route-table-gap.rst, 4099770 |
+| hold at SS and FF, 5 ps | >= 0 | -7.67 ps functional, -0.71 ps shift, on the final layout, extracted | make report, runs/route-table-gap.rst, 4099770 |
+| max transition, data / clock | 150 ps / 80 ps | data: 3 pins over 150 ps on the final layout (worst 178 ps); clock: not measured on a routed layout | make report, runs/route-table-gap.rst, 4099770 |
 | port budgets | per interface table | constraints pass the early sign-off checks | signoff --early on the placed database, 80ce114 |
 | SLVT share | <= 32% of cells | 2.0% on the placed database | scripts/cell_budget.tcl, 80ce114 |
 | hold buffers | < 8% of cell area | 7.3% after the first tree (trial placement) | runs/cts-trial.rst |
@@ -36,7 +36,7 @@ it. Figures that rest on the SRAM macros' typical-only views are estimates.
 | cells | about 50,000 | 55,634 (NONMIN_CANDIDATES = 2) | runs/size.rst, 258343f |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | signoff --only mutants, 2e56a2e |
 | line and branch coverage | 90% | 100%, 100% | signoff --only coverage, 2e56a2e |
-| detailed routing | no violation | 0 (691.1 mm, 785,983 vias, 2 h 35 min at 12 threads) | make route, runs/route-table-gap.rst, 4099770 |
+| detailed routing | no violation | 0 on the routed base and 0 after the post-route repair (689.4 mm, 794,265 vias) | make route and make finish, runs/route-table-gap.rst, 4099770 |
 
 ## What is closed and what is open
 
@@ -46,12 +46,12 @@ chains (on the placed netlist), RTL freeze and the outline, the clock tree with 
 and the ungated branch balanced, global routing with no overflow, and the scripts for GDS, views, the own sign-off
 checks and `make signoff`, each seen to fail on planted faults.
 
-Open, each listed in `signoff/pending`: the post-route repair's final layout with its fill, then GDS, views, the full
-sign-off run in both modes at every corner and the own checks on the final layout (scan shift, four-state reset, clock
-slew, SLVT share, hold-buffer area, ECO budget). The extracted routed base misses setup by 61 ps on the cycle 2 route
-paths from `s2_vc` (fanout 576) and hold by 14 ps. The table gap and the scan stitch fix are in this route, and its
-detailed route is clean. The post-route repair routes again every net with an M2 stub inside a pin of its own net, since
-such stubs stopped its earlier routes (DRT-1231); no repair route with this rule has ended yet.
+Open, each listed in `signoff/pending`: GDS, views, the full sign-off run in both modes at every corner and the own
+checks on the final layout (scan shift, four-state reset, clock slew, SLVT share, hold-buffer area, ECO budget), and
+the ECO revision. The final layout misses setup by 76 ps on the cycle 2 route paths from `s2_vc` (fanout 576), whose
+buffer tree follows the route of each of its nets, so repair after routing does not converge on it; a fix belongs in
+placement or the RTL. Hold misses by 8 ps. The post-route repair routes again every net with an M2 stub inside a pin
+of its own net, since such stubs stopped its earlier routes (DRT-1231); with that rule its route ended clean.
 The repair margin of finding R7 is applied at the
 macro inputs (5 ps), not on the shift paths, since the repair cannot target those alone. The tile is one flat level, so
 flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
@@ -107,4 +107,4 @@ synth`, `floorplan`, `pdn`, `place`, `cts` (clock tree and repair), `grt` (globa
 the thread count of OpenROAD (default 4). Other targets: `make model` (the Murphi models and their faulty variants),
 `make four-state` (`FOUR_STATE_NETLIST=FILE` picks a netlist), `make scan-shift` (`SCAN_DB=FILE` picks the database),
 `make signoff-faults` (the own sign-off checks against planted faults) and `make picture` (a layout picture from the
-final database; the picture above is from the placed database, made by the same script with `PICTURE_DB`).
+final database, the picture above; `PICTURE_DB` picks another database).
