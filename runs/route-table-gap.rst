@@ -198,3 +198,28 @@ bases, so its delay follows the route of each of its nets. Repair on the
 rerouted parasitics alone does not converge on it, and a fix belongs in the
 placement or the RTL (a register copy of ``s2_vc`` for each group of
 candidates). Not run: GDS, views and the sign-off command on this layout.
+
+7. Sign-off checks on the final layout, partial
+===============================================
+
+``make gds`` streamed ``final.odb`` (202,305 instances of 133 masters,
+every via streamed, the three macro masters as black boxes), and
+``signoff run signoff/ipu.toml --only
+structure,routing,antenna,lvs,grid,placement,macros -j 12`` ran on it in
+a separate output folder, nothing recorded. Each of the seven checks found
+nothing, and failed only on its pending row:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 27 s
+           fail pending/*: nothing fails under the pending row ipu:antenna: remove the row
+   FAIL  placement    4 of 5 items passed, 59 s
+   FAIL  structure    7 of 8 items passed, 85 s
+   FAIL  grid         7 of 8 items passed, 103 s
+   FAIL  macros       15 of 16 items passed, 128 s
+   FAIL  lvs          7 of 8 items passed, 257 s
+   FAIL  routing      6 of 7 items passed, 732 s
+
+The seven rows were removed from ``signoff/pending``. Not run on this
+layout: drc, equiv, rtl, gatesim, crossings, timing, power, ir, the views
+and the project's own checks.

@@ -36,7 +36,7 @@ it. Figures that rest on the SRAM macros' typical-only views are estimates.
 | cells | about 50,000 | 55,634 (NONMIN_CANDIDATES = 2) | runs/size.rst, 258343f |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | signoff --only mutants, 2e56a2e |
 | line and branch coverage | 90% | 100%, 100% | signoff --only coverage, 2e56a2e |
-| detailed routing | no violation | 0 on the routed base and 0 after the post-route repair (689.4 mm, 794,265 vias) | make route and make finish, runs/route-table-gap.rst, 4099770 |
+| detailed routing | no violation | 0 on the routed base and 0 after the post-route repair (689.4 mm, 794,265 vias); the routing, antenna, LVS, grid, structure, placement and macro checks of the sign-off command find nothing on the final layout | make route and make finish, runs/route-table-gap.rst, 4099770 |
 
 ## What is closed and what is open
 
@@ -46,7 +46,7 @@ chains (on the placed netlist), RTL freeze and the outline, the clock tree with 
 and the ungated branch balanced, global routing with no overflow, and the scripts for GDS, views, the own sign-off
 checks and `make signoff`, each seen to fail on planted faults.
 
-Open, each listed in `signoff/pending`: GDS, views, the full sign-off run in both modes at every corner and the own
+Open, each listed in `signoff/pending`: views, the full sign-off run in both modes at every corner and the own
 checks on the final layout (scan shift, four-state reset, clock slew, SLVT share, hold-buffer area, ECO budget), and
 the ECO revision. The final layout misses setup by 76 ps on the cycle 2 route paths from `s2_vc` (fanout 576), whose
 buffer tree follows the route of each of its nets, so repair after routing does not converge on it; a fix belongs in
