@@ -10,9 +10,9 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 The tile is **not signed off**. The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a
 281.88 x 187.92 um box (52,970.9 um2, notch 112.752 x 93.96 um), 53.3% placed utilization over the L. The flow runs
 from RTL to a filled final layout with no routing violation (runs/route-table-gap.rst, commit 4099770 and later). On
-it setup misses by 76 ps on the fanout of `u_route.s2_vc[0]` and hold by 8 ps, and three data pins exceed 150 ps. GDS,
-views and the full sign-off run on this layout are still open, and every check that has not passed is listed in
-`signoff/pending`.
+it setup misses by 76 ps on the fanout of `u_route.s2_vc[0]` and hold by 8 ps, and three data pins exceed 150 ps. Its GDS
+passes the sign-off command's routing, antenna, LVS, grid, structure, placement and macro checks; the views and the
+full sign-off run on it are still open, and every check that has not passed is listed in `signoff/pending`.
 The picture shows the final layout (`make picture`).
 
 ## Targets and results
