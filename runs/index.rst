@@ -40,6 +40,7 @@ same, global route, one round             global route  -75.82    -1,874.0    -3
 same, global route, two rounds            global route  -76.70    -1,264.1    -1.97      0         -    23,999       55,634  route-table-gap
 same, detailed route, extracted           detailed      -60.79    -955.4      -13.56     -         0    23,999       55,634  route-table-gap
 same, post-route repair, final layout     final         -76.32    -1,138.4    -7.67      -         0    24,059       55,634  route-table-gap
+same, sign-off run (e218ce0)              sign-off      -76.32    -1,142      -7.67      -         0    24,059       55,634  signoff-final
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

@@ -9,10 +9,12 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 
 The tile is **not signed off**. The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a
 281.88 x 187.92 um box (52,970.9 um2, notch 112.752 x 93.96 um), 53.3% placed utilization over the L. The flow runs
-from RTL to a filled final layout with no routing violation (runs/route-table-gap.rst, commit 4099770 and later). On
-it setup misses by 76 ps on the fanout of `u_route.s2_vc[0]` and hold by 8 ps, and three data pins exceed 150 ps. Its GDS
-passes the sign-off command's routing, antenna, LVS, grid, structure, placement and macro checks; the views and the
-full sign-off run on it are still open, and every check that has not passed is listed in `signoff/pending`.
+from RTL to a filled final layout with no routing violation (runs/route-table-gap.rst, commit 4099770). The full
+sign-off run on that layout, in both modes at every corner, ends `SIGNOFF OPEN`: 24 checks pass, and four stay open,
+each listed in `signoff/pending` (runs/signoff-final.rst, build of commit e218ce0). Setup misses by 76 ps on the
+fanout of `u_route.s2_vc[0]`, hold by 8 ps at the SRAM write inputs, three data pins exceed 150 ps, the output
+registers are clocked 56.5 ps ahead of the port registers' mean at SS (limit 50 ps), and the static drop reaches 4.1%
+on VDD and 5.7% on VSS (limit 2.5%). Of the project's own checks, only the hold-buffer area fails (8.11%, limit 8%).
 The picture shows the final layout (`make picture`).
 
 ## Targets and results
@@ -22,13 +24,13 @@ it. Figures that rest on the SRAM macros' typical-only views are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -76.32 ps, TNS -1,138.4 ps on the final layout, extracted (functional mode) | make report, runs/route-table-gap.rst, 4099770 |
-| hold at SS and FF, 5 ps | >= 0 | -7.67 ps functional, -0.71 ps shift, on the final layout, extracted | make report, runs/route-table-gap.rst, 4099770 |
-| max transition, data / clock | 150 ps / 80 ps | data: 3 pins over 150 ps on the final layout (worst 178 ps); clock: not measured on a routed layout | make report, runs/route-table-gap.rst, 4099770 |
-| port budgets | per interface table | constraints pass the early sign-off checks | signoff --early on the placed database, 80ce114 |
-| SLVT share | <= 32% of cells | 2.0% on the placed database | scripts/cell_budget.tcl, 80ce114 |
-| hold buffers | < 8% of cell area | 7.3% after the first tree (trial placement) | runs/cts-trial.rst |
-| static IR drop | <= 2.5% per rail | not run | - |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -76.3 ps, 37 endpoints, 1,142 ps in all, on the final layout (functional mode) | signoff run, runs/signoff-final.rst, e218ce0 |
+| hold at SS and FF, 5 ps | >= 0 | -7.7 ps at FF, 14 endpoints (SRAM write inputs), both modes | signoff run, runs/signoff-final.rst, e218ce0 |
+| max transition, data / clock | 150 ps / 80 ps | data: 3 pins over 150 ps at SS (worst 178.4 ps); clock: worst 62.0 ps at SS | signoff run and scripts/clock_tree_report.tcl, runs/signoff-final.rst, e218ce0 |
+| port budgets | per interface table; port registers within 50 ps of their mean | constraints pass; port skew 56.5 ps at SS (38 of 983 registers over), 43.8 ps at TT, 37.2 ps at FF | signoff run, runs/signoff-final.rst, e218ce0 |
+| SLVT share | <= 32% of cells | 3.85% of cells on the final layout | scripts/cell_budget.tcl, runs/signoff-final.rst, e218ce0 |
+| hold buffers | < 8% of cell area | 8.11% on the final layout (8,967 buffers, 892.7 um2) | scripts/cell_budget.tcl, runs/signoff-final.rst, e218ce0 |
+| static IR drop | <= 2.5% per rail | VDD 4.13%, VSS 5.68% on the final layout | signoff run, runs/signoff-final.rst, e218ce0 |
 | head latency, pins to pins | <= 7 cycles | 7 cycles | signoff bench, test=workload, 2e56a2e |
 | throughput | >= 99.5% | 100% | signoff bench, test=workload, 2e56a2e |
 | head decisions | >= 99.5% of cycles | 100% | signoff bench, test=headrate, 2e56a2e |
@@ -38,25 +40,41 @@ it. Figures that rest on the SRAM macros' typical-only views are estimates.
 | line and branch coverage | 90% | 100%, 100% | signoff --only coverage, 2e56a2e |
 | detailed routing | no violation | 0 on the routed base and 0 after the post-route repair (689.4 mm, 794,265 vias); the routing, antenna, LVS, grid, structure, placement and macro checks of the sign-off command find nothing on the final layout | make route and make finish, runs/route-table-gap.rst, 4099770 |
 
+## Worst paths on the final layout
+
+From the sign-off run of runs/signoff-final.rst (extracted parasitics, 5% derates, build of e218ce0):
+
+| check | mode, corner | slack | from | to |
+|---|---|---|---|---|
+| setup | func, SS | -76.3 ps | `u_route.s2_vc[0]` | `u_route.s3_candidate_base[18]` |
+| setup | shift, SS | +5.52 ns | `xb_grant[0]` (input) | `u_vc_buffer.u_bank_v0_odd.u_macro` |
+| hold | func, FF | -7.7 ps | `s4_write_data[169]` | `u_vc_buffer.u_bank_v0_even.u_macro` (`wd_in[169]`) |
+| hold | shift, FF | -7.7 ps | `s4_write_data[169]` | `u_vc_buffer.u_bank_v0_even.u_macro` (`wd_in[169]`) |
+
 ## What is closed and what is open
 
 Closed: the specification, the review table, both Murphi models, the full RTL, the testbench with its reference model,
-coverage (in CI) and mutants, constraints by mode, the four-state reset check, the scan shift check through all eight
-chains (on the placed netlist), RTL freeze and the outline, the clock tree with the macros on leaf buffers of their own
-and the ungated branch balanced, global routing with no overflow, and the scripts for GDS, views, the own sign-off
-checks and `make signoff`, each seen to fail on planted faults.
+coverage (in CI) and mutants, constraints by mode, RTL freeze and the outline, the clock tree with the macros on leaf
+buffers of their own and the ungated branch balanced, global routing with no overflow, detailed routing and the
+post-route repair with no violation, GDS and views, and the scripts for the own sign-off checks and `make signoff`,
+each seen to fail on planted faults. On the final layout the sign-off command passes gatesim, equivalence, RTL,
+crossings, power, DRC, LVS, corners, parasitics, SDC, exceptions, routing, grid, macros, structure and the goals, and
+the own checks pass the scan shift through all eight chains, the four-state reset, clock slew, SLVT share,
+utilization and the ECO budget (584 endpoints and 37 nets, 0.8% of the instances).
 
-Open, each listed in `signoff/pending`: views, the full sign-off run in both modes at every corner and the own
-checks on the final layout (scan shift, four-state reset, clock slew, SLVT share, hold-buffer area, ECO budget), and
-the ECO revision. The final layout misses setup by 76 ps on the cycle 2 route paths from `s2_vc` (fanout 576), whose
-buffer tree follows the route of each of its nets, so repair after routing does not converge on it; a fix belongs in
-placement or the RTL. Hold misses by 8 ps. The post-route repair routes again every net with an M2 stub inside a pin
-of its own net, since such stubs stopped its earlier routes (DRT-1231); with that rule its route ended clean.
-The repair margin of finding R7 is applied at the
-macro inputs (5 ps), not on the shift paths, since the repair cannot target those alone. The tile is one flat level, so
-flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
-(doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route under the
-deadlock-free VC rule.
+Open, each listed in `signoff/pending` (runs/signoff-final.rst): setup on the cycle 2 route paths from `s2_vc`,
+whose select spans the 64 view columns, so that repair after routing does not converge on it; hold at the SRAM write
+inputs, whose clock pins hang on register leaves about 120 ps after the gated write registers at FF; three data pins
+over 150 ps; the port skew of the output registers; the static drop, on a rail below the VC 3 banks that the grid's
+M5 straps missed by 5 nm and at the local table, which met a single VSS M6 strap; and the hold-buffer area. The ECO
+revision is not started. The full sign-off run and the own checks ran through `make signoff` on a build folder whose
+stage stamps matched the committed files, so only the views and reports were rebuilt; a build from an empty folder
+takes about seven hours here and was not run. The post-route repair routes again every net with an M2 stub inside a
+pin of its own net, since such stubs stopped its earlier routes (DRT-1231); with that rule its route ended clean.
+The repair margin of finding R7 is applied at the macro inputs (5 ps), not on the shift paths, since the repair
+cannot target those alone. The tile is one flat level, so flat timing across a hierarchy does not apply. The known
+weaknesses are listed in the review table (doc/design_review.rst), among them that the congestion view's entries for
+VCs 1 to 3 never change a route under the deadlock-free VC rule.
 
 ## Documents
 
