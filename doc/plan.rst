@@ -200,6 +200,13 @@ The clock tree, hold repair and routing add cells after freeze, so the
 final utilization is higher. Later RTL changes need a reason from a
 report, a review finding or a failing test.
 
+Changes after freeze:
+
+- Eight copies of the route unit's VC register, one for each congestion
+  view slot (16 flops). Reason: the sign-off run of the first final layout
+  (run signoff-final) missed setup by 76.3 ps on the fanout of the single
+  ``s2_vc`` register across the 64 view columns; run route-vc-copies.
+
 6.2 Regions
 -----------
 
@@ -257,12 +264,23 @@ the farthest bank enable is about 190 um from the grant pins.
 7. Power grid
 =============
 
-The grid uses M1 and M2 rails, straps on M5 and M6, a macro grid on M5 over
-the macros' M4 supply pins, and an M8 and M9 mesh that carries power only.
-Signals use M1 to M7. The static drop must stay within 2.5% of the supply per
-rail, with 4 mW per bank and 1.5 mW per table macro on top of the cells'
-power at the workload. The grid is fed at modelled bump positions on M9, not
-over every top strap, so the drop includes the spreading from each bump.
+The grid uses M1 and M2 rails, straps on M5 and M6 (5.4 um apart), M7 and
+M8 (10.8 um) and M9 (21.6 um), and a macro grid on M5 over the macros' M4
+supply pins. M8 and M9 carry power only. Signals use M1 to M7. The static
+drop must stay within 2.5% of the supply per rail, with 4 mW per bank and
+1.5 mW per table macro on top of the cells' power at the workload. The
+block's supply pins are its M9 straps, 13 for each supply, and the sign-off
+run feeds the grid over those pins; modelled bump positions are not given to
+it.
+
+The sign-off run of the first final layout (run signoff-final) found 4.1%
+on VDD and 5.7% on VSS. The VDD drop lay on the last rail below the VC 3
+banks: the core straps stopped at a 2 um macro halo, 5 nm short of that rail,
+which then had no via over 40 um. The VSS drop lay at the local table, 6 um
+tall, whose macro straps met a single VSS M6 strap, with the next M7 strap up
+to 10 um away. The grid halo is now 1 um, inside the 2 um row cut, the M7 and
+M8 straps stand twice as dense, and the local table stands two rows lower, so
+that two M6 straps of each supply cross it.
 
 8. Timing budgets
 =================

@@ -141,9 +141,12 @@ if {[llength $group_table] != 1 || [llength $local_table] != 1} {
 }
 place_on_track $group_table [expr {$spine_x - $group_w}] $table_y R0
 
-# The local table stands eight rows below the group table. Abutted, a wire to
+# The local table stands ten rows below the group table. Abutted, a wire to
 # the group table's lowest pin broke M4 spacing to the local table's edge.
-set table_gap [expr {8 * $row_height}]
+# At eight rows its 6 um of height met only one VSS M6 strap, and its straps
+# dropped 5.7% in the sign-off run of the first final layout; ten rows put
+# two straps of each supply across it.
+set table_gap [expr {10 * $row_height}]
 place_on_track $local_table [expr {$spine_x - $local_w}] [expr {$table_y - $table_gap - $local_h}] R0
 
 # --------------------------------------------------------------------------

@@ -32,6 +32,17 @@ if {[info exists ::env(NONMIN_CANDIDATES)] && $::env(NONMIN_CANDIDATES) ne ""} {
 }
 hierarchy -check -top $design_name
 
+# A register declared keep is a deliberate copy, such as the VC copies of the
+# route unit. A keep on the wire does not stop opt_merge from merging equal
+# registers, so each flop of such a register gets its own keep.
+# The route unit holds 18 such flops: s2_vc and its eight 2-bit copies.
+set keep_flop_count 18
+yosys proc
+set keep_flops {a:keep w:* %i %ci1 t:$_DFF_P_ %i}
+simplemap a:keep w:* %i %ci1 {t:$dff} %i
+setattr -set keep 1 {*}$keep_flops
+select -assert-count $keep_flop_count {*}$keep_flops
+
 # --------------------------------------------------------------------------
 # Generic synthesis
 # --------------------------------------------------------------------------

@@ -11,7 +11,7 @@ module ipu_congestion (
   input  [2:0]   cg_slot,
   input          cg_valid,
 
-  input  [1:0]   view_vc,
+  input  [15:0]  view_vc,
   output [575:0] view_column
 );
 
@@ -93,10 +93,14 @@ module ipu_congestion (
   // Column of one VC
   // --------------------------------------------------------------------------
 
+  // view_vc holds eight equal copies of the VC, one for each slot: the
+  // columns of slot s, ports 8s to 8s+7, read copy s.
+
   generate
     for (port_index = 0; port_index < 64; port_index = port_index + 1) begin : column
       wire [35:0] port_entries = view[36*port_index +: 36];
-      assign view_column[9*port_index +: 9] = port_entries[9*view_vc +: 9];
+      wire [1:0]  slot_vc      = view_vc[2*(port_index/8) +: 2];
+      assign view_column[9*port_index +: 9] = port_entries[9*slot_vc +: 9];
     end
   endgenerate
 

@@ -44,6 +44,7 @@ module ipu_route #(
 );
 
   localparam CANDIDATES = NONMIN_CANDIDATES;
+  localparam VIEW_COPIES = 8;
 
   genvar candidate_index;
 
@@ -145,6 +146,7 @@ module ipu_route #(
   reg                    s2_local;
   reg                    s2_ugal;
   reg [5:0]              s2_terminal_port;
+  (* keep *)
   reg [1:0]              s2_vc;
   reg [6*CANDIDATES-1:0] s2_candidate_port;
   reg [7:0]              s2_bias;
@@ -159,6 +161,19 @@ module ipu_route #(
       s2_head_valid  <= s1_head_valid;
       s2_reply_valid <= s1_reply_valid;
     end
+  end
+
+  // Copies of s2_vc, one for each slot of the congestion view. A single
+  // register selected the VC in all 64 view columns, which span the congestion
+  // strip: its fanout took ten buffers and about 320 ps at SS, and the final
+  // layout missed setup by 76 ps on it. Each copy drives the eight columns of
+  // one slot. They are declared keep, as is s2_vc, so that synthesis does not
+  // merge equal registers.
+  (* keep *)
+  reg [2*VIEW_COPIES-1:0] s2_view_vc;
+
+  always @(posedge clk) begin
+    s2_view_vc <= {VIEW_COPIES{s1_out_vc}};
   end
 
   always @(posedge clk) begin
@@ -198,7 +213,7 @@ module ipu_route #(
     .cg_data     (cg_data),
     .cg_slot     (cg_slot),
     .cg_valid    (cg_valid),
-    .view_vc     (s2_vc),
+    .view_vc     (s2_view_vc),
     .view_column (view_column)
   );
 

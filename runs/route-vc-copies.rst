@@ -1,0 +1,80 @@
+.. ==========================================================================
+.. route-vc-copies.rst : copies of the route unit's VC, and the grid fixes
+.. ==========================================================================
+
+==================================================
+Copies of the route unit's VC, and the grid fixes
+==================================================
+
+The sign-off run of the first final layout (run signoff-final) left setup
+open on the fanout of ``u_route.s2_vc`` and the static drop open on two
+hot spots of the power grid. This run takes an RTL change for the first
+and grid changes for the second from synthesis to global route, with a
+separate build folder.
+
+1. RTL change after freeze
+==========================
+
+Reason: the report of the final layout (sign-off run, ``setup/func/SS``,
+-76.3 ps, 37 endpoints, all from ``u_route.s2_vc``). One register selected
+the VC in all 64 columns of the congestion view, across the 188 um of the
+congestion strip; its fanout took ten buffers and 320 ps at SS, and
+repair after routing did not converge on it.
+
+Change: ``ipu_route`` registers eight copies of the VC
+(``s2_view_vc``, 16 flops), one for each slot of the view, and
+``ipu_congestion`` reads copy s in the columns of slot s (ports 8s to
+8s+7). ``s2_vc`` stays for stage 3. Synthesis merges equal registers even
+when their wires are declared keep, so ``flow/synth.tcl`` now maps each
+register whose wire is declared keep to single-bit flops and keeps each
+flop; it asserts that it found 18 (``s2_vc`` and the copies). With the
+count set to 17 in a copy of the script, synthesis stopped with
+``ERROR: Assertion failed: selection contains 18 elements instead of the
+asserted 17``.
+
+Synthesis: 55,752 cells, 11,292 flops (16 more than before); all 16 copy
+flops stand in the netlist, each with loads of its own.
+
+``signoff run signoff/ipu.toml --only lock,design,bench,coverage,mutants
+-j 4`` on the change (separate --out):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 16 s
+   PASS  coverage     3 of 3 items passed, 82 s
+   PASS  bench        13 of 13 items passed, 83 s
+   PASS  mutants      2 of 2 items passed, 242 s
+
+2. First run: copies alone, grid as before
+==========================================
+
+``make grt`` with 4 threads to placement and 6 after it:
+
+=============  =========  ==========  =========  ==========================
+stage          WNS (ps)   TNS (ps)    hold (ps)  note
+=============  =========  ==========  =========  ==========================
+placement      -13.99     -15.90      -          local table read to
+                                                 ``s3_minimal_base``
+clock tree     +4.90      0           -4.20      8,138 hold buffers
+global route   -36.01     -156.53     -3.90      overflow 0, 46 slew pins
+=============  =========  ==========  =========  ==========================
+
+At the end of global route of run route-table-gap the same figures were
+-76.70 ps and -1,264.1 ps. The ``s2_vc`` paths are gone from the ten worst;
+the worst now starts at ``route_q[4]`` (the forwarded route of cycle 3, to
+``s3_candidate_base[3]``, -36.01 ps), then the local table's read to
+``s3_minimal_base`` (-18.69 ps). The first round of repair at global route
+started at -66.69 ps on ``s3_candidate_base[3]``, against -75.82 ps before.
+
+3. Grid changes
+===============
+
+From the diagnosis of run signoff-final: the grid's macro halo is 1 um
+(inside the 2 um row cut), so the core M5 straps reach the last rail beside
+each macro; M7 and M8 straps stand 10.8 um apart instead of 21.6 um; and
+the local table stands ten rows below the group table instead of eight, so
+that two M6 straps of each supply cross it. On the new ``2_pdn.odb`` the
+rail at y = 44.55 um under the VC 3 banks has an M2-to-M5 via stack at
+every M5 strap, and the local table's macro straps meet both VSS M6 straps
+(14 M5-to-M6 vias on each supply, 7 before on VSS).
