@@ -8,7 +8,9 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 ![Routed tile](doc/ipu_layout.png)
 
 The tile is **not signed off**. The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a
-281.88 x 187.92 um box (52,970.9 um2, notch 112.752 x 93.96 um), 53.3% placed utilization over the L. The flow runs
+281.88 x 187.92 um box (52,970.9 um2, notch 112.752 x 93.96 um), 53.3% placed utilization over the L. One RTL change
+has been made since, with its reason from the sign-off run: eight copies of the route unit's VC register (commit
+a9bf367, doc/plan.rst section 6.1). The flow runs
 from RTL to a filled final layout with no routing violation (runs/route-table-gap.rst, commit 4099770). The full
 sign-off run on that layout, in both modes at every corner, ends `SIGNOFF OPEN`: 24 checks pass, and four stay open,
 each listed in `signoff/pending` (runs/signoff-final.rst, build of commit e218ce0). Setup misses by 76 ps on the
@@ -66,8 +68,9 @@ Open, each listed in `signoff/pending` (runs/signoff-final.rst): setup on the cy
 whose select spans the 64 view columns, so that repair after routing does not converge on it; hold at the SRAM write
 inputs, whose clock pins hang on register leaves about 120 ps after the gated write registers at FF; three data pins
 over 150 ps; the port skew of the output registers; the static drop, on a rail below the VC 3 banks that the grid's
-M5 straps missed by 5 nm and at the local table, which met a single VSS M6 strap; and the hold-buffer area. The ECO
-revision is not started. The full sign-off run and the own checks ran through `make signoff` on a build folder whose
+M5 straps missed by 5 nm and at the local table, which met a single VSS M6 strap; and the hold-buffer area. The next run (runs/route-vc-copies.rst, commit
+a9bf367) carries the VC copies and the grid fixes; with the copies alone global route reached -36.0 ps (against -76.7 ps).
+The ECO revision is not started. The full sign-off run and the own checks ran through `make signoff` on a build folder whose
 stage stamps matched the committed files, so only the views and reports were rebuilt; a build from an empty folder
 takes about seven hours here and was not run. The post-route repair routes again every net with an M2 stub inside a
 pin of its own net, since such stubs stopped its earlier routes (DRT-1231); with that rule its route ended clean.
