@@ -41,6 +41,12 @@ same, global route, two rounds            global route  -76.70    -1,264.1    -1
 same, detailed route, extracted           detailed      -60.79    -955.4      -13.56     -         0    23,999       55,634  route-table-gap
 same, post-route repair, final layout     final         -76.32    -1,138.4    -7.67      -         0    24,059       55,634  route-table-gap
 same, sign-off run (e218ce0)              sign-off      -76.32    -1,142      -7.67      -         0    24,059       55,634  signoff-final
+VC copies, grid as before                 placement     -13.99    -15.90      -          -         -    22,173       55,752  route-vc-copies
+same, clock tree                          clock tree    +4.90     0           -4.20      -         -    23,683       55,752  route-vc-copies
+same, global route                        global route  -36.01    -156.53     -3.90      0         -    23,943       55,752  route-vc-copies
+VC copies and grid fixes (a9bf367)        placement     -13.68    -42.26      -          -         -    22,169       55,752  route-vc-copies
+same, clock tree                          clock tree    +3.90     0           -5.52      -         -    23,483       55,752  route-vc-copies
+same, global route                        global route  -35.94    -265.39     -4.49      0         -    23,738       55,752  route-vc-copies
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

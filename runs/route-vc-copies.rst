@@ -78,3 +78,49 @@ that two M6 straps of each supply cross it. On the new ``2_pdn.odb`` the
 rail at y = 44.55 um under the VC 3 banks has an M2-to-M5 via stack at
 every M5 strap, and the local table's macro straps meet both VSS M6 straps
 (14 M5-to-M6 vias on each supply, 7 before on VSS).
+
+4. Second run: copies and grid (commit a9bf367)
+===============================================
+
+``make grt`` from an empty build folder, 4 threads to synthesis and 8 after:
+
+=============  =========  ==========  =========  ==========================
+stage          WNS (ps)   TNS (ps)    hold (ps)  note
+=============  =========  ==========  =========  ==========================
+placement      -13.68     -42.26      -          area 22,169 um2
+clock tree     +3.90      0           -5.52      6,187 hold buffers
+global route   -35.94     -265.39     -4.49      overflow 0, 45 slew pins
+=============  =========  ==========  =========  ==========================
+
+The balancing loop ended with the ungated mean 3.3 ps below the gated one
+(498.2 against 501.5 ps), against 15.6 ps in run route-table-gap, and hold
+repair after the tree needed 6,187 buffers instead of 8,044. Global route's
+two repair rounds started at -58.18 and -54.10 ps. The ten worst paths at
+the end:
+
+.. code-block:: text
+
+   xb_grant[3] (input)                u_vc_buffer.u_bank_v3_even.u_macro/ce_in        -35.94
+   xb_grant[2] (input)                u_vc_buffer.u_bank_v2_odd.u_macro/addr_in[5]    -32.88
+   u_route.s2_view_vc[15]$_DFF_P_/QN  u_route.s3_candidate_base[0]$_DFF_P_/D          -26.56
+   u_route.s2_view_vc[14]$_DFF_P_/QN  u_route.s3_candidate_base[18]$_DFF_P_/D         -24.66
+   u_route.s2_view_vc[14]$_DFF_P_/QN  u_route.s3_candidate_base[7]$_DFF_P_/D          -24.37
+   u_route.s2_view_vc[15]$_DFF_P_/QN  u_route.s3_candidate_base[9]$_DFF_P_/D          -21.42
+   u_route.s2_view_vc[14]$_DFF_P_/QN  u_route.s3_candidate_base[2]$_DFF_P_/D          -19.06
+   u_route.s2_view_vc[13]$_DFF_P_/QN  u_route.s3_candidate_base[10]$_DFF_P_/D         -12.44
+   u_route.u_local_table...u_macro/rd_out[5]  u_route.s3_minimal_base[5]$_DFF_P_/D    -11.06
+   u_route.u_local_table...u_macro/rd_out[5]  u_route.s3_minimal_base[9]$_DFF_P_/D     -9.28
+
+The worst slack equals the first run's (-36.01 ps), with a larger TNS. The
+grant paths to the banks, which the first run did not show among its worst,
+and the copies of the last view slot (ports 56 to 63) now lead. The route
+of a single net moved the earlier global routes by up to 50 ps, so the two
+runs are not told apart here.
+
+The checks of CI were run on this placement: ``scripts/check_floorplan.tcl``
+(13 passed, 52.9% over the L), ``scripts/cell_budget.tcl`` (52.95%, SLVT
+1.24%), the early sign-off run (lock, placement, exceptions, constrained
+and sdc pass), ``make scan-shift`` (8 chains, 7,084 shift cycles, no
+mismatch) and ``scripts/four_state.sh`` (pass).
+
+Detailed routing of this global route was started with 14 threads.
