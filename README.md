@@ -118,7 +118,9 @@ own checks on the final layout: scan shift through every chain, the four-state r
 cell budget (utilization, SLVT share, hold buffer area), the clock slew at every pin of the tree at every corner and
 mode (`scripts/clock_tree_report.tcl`, 80 ps), the ECO budget count (`scripts/eco_budget.tcl`) and the latency from
 the bench figure. The tile is one flat level, so flat timing across a hierarchy does not apply. It prints one line per
-check and fails unless every check passes.
+check and fails unless every check passes. From an empty build folder it takes about seven hours on this machine at
+12 threads, most of it in detailed routing and in the post-route repair's routing (about 2.5 hours each), and the
+sign-off run about 27 minutes more; a stopped build resumes at the first stage whose inputs changed.
 
 Stages, each a target with its checkpoint in `build/ipu/` and redone when the content of its inputs changes: `make
 synth`, `floorplan`, `pdn`, `place`, `cts` (clock tree and repair), `grt` (global routing and repair), `route`
