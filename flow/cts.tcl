@@ -114,8 +114,11 @@ if {[llength $leaves] == 0} {
 puts "leaf buffers of the ungated tree: [llength $leaves]"
 
 # A macro clock pin loads 25 fF, as much as 40 register clock pins. Each
-# macro gets a tree buffer of its own beside the pin, fed from the net
-# that feeds the nearest leaf buffer, so that it sits at the leaf level.
+# macro gets a tree buffer of its own beside the pin, fed one level above
+# the net that feeds the nearest leaf buffer. Fed at the leaf level, the
+# macros were clocked up to 65 ps after the registers' mean at SS, and the
+# tree needed 6,187 hold buffers; one level higher they were clocked 37 to
+# 86 ps before that mean, and the tree needed 3,131 (run route-vc-copies).
 set macro_index 0
 foreach iterm $macro_clock_pins {
   lassign [pin_center $iterm] x y
@@ -130,6 +133,10 @@ foreach iterm $macro_clock_pins {
     }
   }
   set feed [[$best findITerm A] getNet]
+  set parent [$feed getFirstOutput]
+  if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+    set feed [[[$parent getInst] findITerm A] getNet]
+  }
   $iterm connect $feed
 
   set macro [$iterm getInst]

@@ -47,6 +47,8 @@ same, global route                        global route  -36.01    -156.53     -3
 VC copies and grid fixes (a9bf367)        placement     -13.68    -42.26      -          -         -    22,169       55,752  route-vc-copies
 same, clock tree                          clock tree    +3.90     0           -5.52      -         -    23,483       55,752  route-vc-copies
 same, global route                        global route  -35.94    -265.39     -4.49      0         -    23,738       55,752  route-vc-copies
+macros fed a level higher                 clock tree    -27.19    -620.83     -5.52      -         -    23,178       55,752  route-vc-copies
+same, global route                        global route  -22.53    -191.59     -2.82      0         -    23,430       55,752  route-vc-copies
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

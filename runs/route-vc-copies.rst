@@ -123,4 +123,53 @@ The checks of CI were run on this placement: ``scripts/check_floorplan.tcl``
 and sdc pass), ``make scan-shift`` (8 chains, 7,084 shift cycles, no
 mismatch) and ``scripts/four_state.sh`` (pass).
 
-Detailed routing of this global route was started with 14 threads.
+Detailed routing of this global route was started with 14 threads and
+stopped in its second iteration (0th iteration: 17,180 violations, 38.6
+minutes) in favour of the tree of section 5.
+
+5. Macros clocked a level higher
+================================
+
+On the tree of section 4 the macros were clocked late, not early as the plan
+intends (placement parasitics, SS, register mean 501.1 ps):
+
+.. code-block:: text
+
+   group table 471.6   local table 566.6   v0 526.5 / 527.0   v1 519.8 / 520.8
+   v2 487.5 / 488.6    v3 555.4 / 555.5
+
+The grant path to bank v3 even's ``ce_in`` (-35.94 ps at global route)
+carried two hold buffers, one of them an HB4 delay cell of 120 ps at SS:
+with the bank clocked 34 ps after the mean from which the input budgets
+count, its hold check needs that delay on a one-gate path.
+
+``flow/cts.tcl`` now feeds each macro's own clock buffer one level above
+the net that feeds the nearest leaf buffer. On the same placement
+(``make grt`` from ``3_place.odb``, 2 threads, then again with 14 threads
+and the same result at the tree):
+
+.. code-block:: text
+
+   register mean 500.0   group table 462.6   local table 450.9
+   v0 458.8 / 458.9   v1 429.6 / 430.1   v2 414.1 / 414.3   v3 438.0 / 438.0
+
+=============  =========  ==========  =========  ==========================
+stage          WNS (ps)   TNS (ps)    hold (ps)  note
+=============  =========  ==========  =========  ==========================
+clock tree     -27.19     -620.83     -5.52      3,131 hold buffers
+global route   -22.53     -191.59     -2.82      13 slew pins, 3,766 hold
+                                                 buffers in all
+=============  =========  ==========  =========  ==========================
+
+At the tree, the grant paths to the bank addresses lead (-27.19 ps), since
+the banks now capture earlier; global route's repair took them to
+-14.77 ps. Against section 4 the global route ends better on every figure:
+-22.53 against -35.94 ps, TNS -191.59 against -265.39 ps, hold -2.82
+against -4.49 ps, 13 slew pins against 45, 23,430 against 23,738 um2, and
+3,766 hold buffers in all (3,131 + 472 + 163) against 6,592 (6,187 + 405;
+the second round inserted none there and ended with RSZ-0066, unable to
+repair all hold violations). The worst path is again a copy of the last view slot
+(``s2_view_vc[15]`` to ``s3_candidate_base[6]``, -22.53 ps). The v2 banks
+stand 86 ps before the register mean; whether the sign-off clocks check
+counts the macros among the port registers is left to the sign-off run of
+the final layout.
