@@ -71,7 +71,7 @@ over 150 ps; the port skew of the output registers; the static drop, on a rail b
 M5 straps missed by 5 nm and at the local table, which met a single VSS M6 strap; and the hold-buffer area. The next run (runs/route-vc-copies.rst, commit
 a9bf367) carries the VC copies and the grid fixes, and with the macros' clock buffers fed one level higher in the tree (so that
 the macros are clocked before the registers, as the plan intends) it reaches -22.5 ps at global route, against -76.7
-ps before, with 3,766 hold buffers instead of about 8,400; its detailed route and post-route repair are not recorded
+ps before, with 3,766 hold buffers at that stage instead of 8,228; its detailed route and post-route repair are not recorded
 yet.
 The ECO revision is not started. The full sign-off run and the own checks ran through `make signoff` on a build folder whose
 stage stamps matched the committed files, so only the views and reports were rebuilt; a build from an empty folder
