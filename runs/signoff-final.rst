@@ -103,7 +103,7 @@ Hold buffers
 ------------
 
 The hold buffers of the final database were sorted by what their chain
-reaches (a script run by hand, not kept). Of the 8,967 (892.7 um2), chains
+reaches (a one-off script, not kept). Of the 8,967 (892.7 um2), chains
 that end at an SRAM input hold 752 buffers (55.0 um2); chains that end only
 at scan inputs hold 2,113 (215.7 um2); the other 6,102 (622.0 um2) end at
 data pins or at logic in front of them, 268 of them also at scan inputs.
@@ -119,7 +119,7 @@ Port skew
 The output registers ``xb_flit`` sit on the shortest branches beside the
 clock pin and are clocked up to 56.5 ps before the port registers' mean at
 SS (43.8 ps at TT, 37.2 ps at FF, limit 50 ps). A loop that gave the early
-port registers their own clock buffer after the tree was tried by hand on
+port registers their own clock buffer after the tree was tried once on
 the clock tree database of run route-vc-copies, with placement parasitics,
 and not kept: that estimate put the late side at +56 to +92 ps (drain flags
 and view entries), which the final layout does not show, so it cannot
