@@ -103,13 +103,14 @@ Hold buffers
 ------------
 
 The hold buffers of the final database were sorted by what their chain
-reaches (a one-off script, not kept). Of the 8,967 (892.7 um2), chains
+reaches (``DB=build/ipu/final.odb scripts/explore/hold_chains.tcl``, an
+exploration, not a check). Of the 8,967 (892.7 um2), chains
 that end at an SRAM input hold 752 buffers (55.0 um2); chains that end only
 at scan inputs hold 2,113 (215.7 um2); the other 6,102 (622.0 um2) end at
 data pins or at logic in front of them, 268 of them also at scan inputs.
 The chains start after AO21 and NOR2 gates (2,368 chains), the staging
-registers (1,030), the congestion view entries (615) and the route queue
-entries (540). The spread of register clock arrivals (142 ps at SS) is the
+registers (1,030), the congestion view entries (615), the route queue
+entries (540) and input ports (527). The spread of register clock arrivals (142 ps at SS) is the
 likely common cause; it was not traced path by path, and no change was made
 for it.
 
