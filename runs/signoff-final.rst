@@ -119,12 +119,15 @@ Port skew
 
 The output registers ``xb_flit`` sit on the shortest branches beside the
 clock pin and are clocked up to 56.5 ps before the port registers' mean at
-SS (43.8 ps at TT, 37.2 ps at FF, limit 50 ps). A loop that gave the early
-port registers their own clock buffer after the tree was tried once on
-the clock tree database of run route-vc-copies, with placement parasitics,
-and not kept: that estimate put the late side at +56 to +92 ps (drain flags
-and view entries), which the final layout does not show, so it cannot
-steer the fix.
+SS (43.8 ps at TT, 37.2 ps at FF, limit 50 ps). A loop that gives the early
+port registers a clock buffer of their own after the tree was tried and not
+kept in the flow. ``scripts/explore/port_registers.tcl`` (INSERT=1) on the
+global-route database of the first run of route-vc-copies, with placement
+parasitics, finds 984 port registers from 42.1 ps early to 92.6 ps late
+around their mean at SS; three rounds (11 buffers) bring the early side to
+33.9 ps and leave the late side at 89.2 ps (drain flags and view entries).
+The final layout shows no such late side, so this estimate cannot steer
+the fix.
 
 Static drop
 -----------
