@@ -131,7 +131,8 @@ minutes) in favour of the tree of section 5.
 ================================
 
 On the tree of section 4 the macros were clocked late, not early as the plan
-intends (placement parasitics, SS, register mean 501.1 ps):
+intends (``scripts/explore/macro_clocks.tcl`` on its ``5_grt.odb``,
+placement parasitics, SS, register mean 501.1 ps):
 
 .. code-block:: text
 
@@ -146,7 +147,8 @@ count, its hold check needs that delay on a one-gate path.
 ``flow/cts.tcl`` now feeds each macro's own clock buffer one level above
 the net that feeds the nearest leaf buffer. On the same placement
 (``make grt`` from ``3_place.odb``, 2 threads, then again with 14 threads
-and the same result at the tree):
+and the same result at the tree and at global route; arrivals by the same
+script on the new ``5_grt.odb``):
 
 .. code-block:: text
 
