@@ -107,9 +107,7 @@ RTL (`scripts/four_state.sh`), the flow through placement (`make place`), the sc
 (`scripts/scan_shift.sh`), `signoff run --early` on the placed database, the floorplan and scan check
 (`scripts/check_floorplan.tcl`) and the cell budget (`scripts/cell_budget.tcl`) on the placed database, and both of
 those on databases with planted faults, which must fail. It ends with a line `N passed, N failed`. The last run from a
-clean clone was of commit 6cc2788 (8 passed, 0 failed, 31 minutes at 8 threads). On the frozen outline, the early
-sign-off, scan shift, floorplan and cell budget steps and both fault cases were run one by one in the working build
-folder, and all passed.
+clean clone was of commit 9a848b0 (10 passed, 0 failed, 18 minutes of steps at 14 threads).
 
 The full build and sign-off, outside CI:
 
