@@ -49,6 +49,8 @@ same, clock tree                          clock tree    +3.90     0           -5
 same, global route                        global route  -35.94    -265.39     -4.49      0         -    23,738       55,752  route-vc-copies
 macros fed a level higher                 clock tree    -27.19    -620.83     -5.52      -         -    23,178       55,752  route-vc-copies
 same, global route                        global route  -22.53    -191.59     -2.82      0         -    23,430       55,752  route-vc-copies
+same, detailed route, extracted           detailed      -23.51    -85.72      -8.11      -         0    23,430       55,752  route-vc-copies
+same, post-route repair, final layout     final         -15.04    -45.17      -0.65      -         0    23,513       55,752  route-vc-copies
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

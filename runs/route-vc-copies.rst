@@ -175,3 +175,85 @@ repair all hold violations). The worst path is again a copy of the last view slo
 stand 86 ps before the register mean; whether the sign-off clocks check
 counts the macros among the port registers is left to the sign-off run of
 the final layout.
+
+6. Detailed route and post-route repair (commit 6573a1d)
+=========================================================
+
+``make signoff THREADS=14`` resumed the build folder of section 5 at
+``make route``: every earlier stage stamp listed the same input digests as
+the committed files. Detailed routing took 2 h 23 min (27.7 CPU hours,
+peak 33.0 GB) and ended with no violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17089.     0th iteration, 35.6 min
+   [INFO DRT-0199]   Number of violations = 1872.      1st, 57.8 min
+   [INFO DRT-0199]   Number of violations = 992.       2nd, 29.3 min
+   [INFO DRT-0199]   Number of violations = 11.        3rd, 12.7 min
+   [INFO DRT-0199]   Number of violations = 0.         6th (stubborn tiles)
+   detailed route violations: 0
+
+The routed base holds 702.1 mm of wire and 764,973 vias (689.4 mm and
+794,265 on the final layout of run route-table-gap). On its extracted
+parasitics (both corners, functional mode) it reads:
+
+.. code-block:: text
+
+   worst slack max -23.51
+   worst slack min -8.11
+   tns max -85.72
+   tns min -372.41
+
+Setup is 37 ps better than on the routed base of run route-table-gap
+(-60.79 ps, TNS -955.42 ps); hold is 5.4 ps better at the worst endpoint
+and worse in total (-223.62 ps before). Nine data pins exceeded 150 ps
+(worst ``wire18872/A``, 188.6 ps).
+
+7. Final layout
+===============
+
+The post-route repair (``make finish``, same command) worked on the
+extracted parasitics of the routed base. The hold margin at the macro
+inputs was left at 10 ps: with the macros clocked before the registers, the
+worst macro input read -9.1 ps against that margin, so +0.9 ps without it.
+The repair's own lines:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 384 slew violations.
+   [INFO RSZ-0038] Inserted 403 buffers in 361 nets.
+   [INFO RSZ-0046] Found 476 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 481 hold buffers.
+   [INFO RSZ-0094] Found 13 endpoints with setup violations.
+   repair: 884 new, 77 resized or moved, 0 removed cells; 2309 nets to route again (0 from violations, 455 with stubs in a pin), 1425 wires removed
+   detailed route violations after repair: 0
+
+Setup repair ended at +2.37 ps on its estimate. The route of the touched
+nets took 2 h 14 min (peak 35.6 GB), from 10,204 violations to none, and
+fill placed 117,629 cells. The flow's report of the final layout
+(``make report``, SPEF per corner, SS and FF) compares with the final
+layout of run route-table-gap as follows:
+
+==================  ===================  ===================
+figure              route-table-gap      this run
+==================  ===================  ===================
+setup WNS, func     -76.32 ps            -15.04 ps
+setup TNS, func     -1,138.37 ps         -45.17 ps
+hold WNS, func      -7.67 ps             -0.65 ps
+hold TNS, func      -13.82 ps            -3.75 ps
+setup WNS, shift    -                    +5,515.45 ps
+hold WNS, shift     -7.67 ps             +0.53 ps
+data pins > 150 ps  3 at SS              3 at SS (worst 188.0 ps)
+cell area           24,059 um2           23,513 um2
+==================  ===================  ===================
+
+The worst setup path now starts at the local table. Its clock pin is
+reached at 451.0 ps at SS, 45.5 ps after the clock pin of the capturing
+``s3_minimal_base[1]`` (405.6 ps), and its read (239.8 ps) and the
+minimal-route logic leave -15.04 ps. The next two are the grant input to
+bank v2 odd's address (-6.98 and -6.67 ps). The worst hold path at FF runs
+from ``u_write_path.s3_flit[204]``, on the gated write-path branch (229.1
+ps), to ``s1_flit[192]`` (286.4 ps), -0.65 ps. The two worst slew pins,
+``wire18872/A`` and ``_53398_/A1`` (188.0 ps), are the same as on the
+routed base: the repair buffered nets on its estimate, which has no wire
+parasitics for the nets that it changes (EST-0027), and left these two.
