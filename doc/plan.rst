@@ -280,7 +280,8 @@ which then had no via over 40 um. The VSS drop lay at the local table, 6 um
 tall, whose macro straps met a single VSS M6 strap, with the next M7 strap up
 to 10 um away. The grid halo is now 1 um, inside the 2 um row cut, the M7 and
 M8 straps stand twice as dense, and the local table stands two rows lower, so
-that two M6 straps of each supply cross it.
+that two M6 straps of each supply cross it. On the next final layout the
+sign-off run read 1.69% on VDD and 1.65% on VSS (run signoff-vc-copies).
 
 8. Timing budgets
 =================

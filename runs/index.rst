@@ -51,6 +51,7 @@ macros fed a level higher                 clock tree    -27.19    -620.83     -5
 same, global route                        global route  -22.53    -191.59     -2.82      0         -    23,430       55,752  route-vc-copies
 same, detailed route, extracted           detailed      -23.51    -85.72      -8.11      -         0    23,430       55,752  route-vc-copies
 same, post-route repair, final layout     final         -15.04    -45.17      -0.65      -         0    23,513       55,752  route-vc-copies
+same, sign-off run (c196972)              sign-off      -15.04    -46.3       -0.65      -         0    23,513       55,752  signoff-vc-copies
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

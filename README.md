@@ -10,14 +10,14 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 The tile is **not signed off**. The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a
 281.88 x 187.92 um box (52,970.9 um2, notch 112.752 x 93.96 um), 53.3% placed utilization over the L. One RTL change
 has been made since, with its reason from the sign-off run: eight copies of the route unit's VC register (commit
-a9bf367, doc/plan.rst section 6.1). The flow runs
-from RTL to a filled final layout with no routing violation (runs/route-table-gap.rst, commit 4099770). The full
-sign-off run on that layout, in both modes at every corner, ends `SIGNOFF OPEN`: 24 checks pass, and four stay open,
-each listed in `signoff/pending` (runs/signoff-final.rst, build of commit e218ce0). Setup misses by 76 ps on the
-fanout of `u_route.s2_vc[0]`, hold by 8 ps at the SRAM write inputs, three data pins exceed 150 ps, the output
-registers are clocked 56.5 ps ahead of the port registers' mean at SS (limit 50 ps), and the static drop reaches 4.1%
-on VDD and 5.7% on VSS (limit 2.5%). Of the project's own checks, only the hold-buffer area fails (8.11%, limit 8%).
-The picture shows the final layout (`make picture`).
+a9bf367, doc/plan.rst section 6.1). The flow of commit c196972 runs from RTL to a filled final layout with no routing
+violation, and `make signoff` ran its detailed routing, repair, views, the full sign-off run in both modes at every
+corner and the own checks (runs/route-vc-copies.rst, runs/signoff-vc-copies.rst). The sign-off command ends `SIGNOFF OPEN`: three checks stay open, each listed in
+`signoff/pending`. Setup misses by 15.0 ps on six reads of the local table, hold by 0.65 ps on 13 endpoints at FF,
+three data pins exceed 150 ps, the congestion broadcast registers are clocked 55.8 ps after the port registers' mean
+at SS (limit 50 ps), and eleven clock pins on two leaf nets exceed the 60 ps clock slew at TT. Of the project's own
+checks, only the clock slew fails (93.1 ps at SS, limit 80 ps). The static drop (1.69% VDD, 1.65% VSS) and the
+hold-buffer area (4.14%) now pass. The picture shows this final layout (`make picture`).
 
 ## Targets and results
 
@@ -26,61 +26,64 @@ it. Figures that rest on the SRAM macros' typical-only views are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -76.3 ps, 37 endpoints, 1,142 ps in all, on the final layout (functional mode) | signoff run, runs/signoff-final.rst, e218ce0 |
-| hold at SS and FF, 5 ps | >= 0 | -7.7 ps at FF, 14 endpoints (SRAM write inputs), both modes | signoff run, runs/signoff-final.rst, e218ce0 |
-| max transition, data / clock | 150 ps / 80 ps | data: 3 pins over 150 ps at SS (worst 178.4 ps); clock: worst 62.0 ps at SS | signoff run and scripts/clock_tree_report.tcl, runs/signoff-final.rst, e218ce0 |
-| port budgets | per interface table; port registers within 50 ps of their mean | constraints pass; port skew 56.5 ps at SS (38 of 983 registers over), 43.8 ps at TT, 37.2 ps at FF | signoff run, runs/signoff-final.rst, e218ce0 |
-| SLVT share | <= 32% of cells | 3.85% of cells on the final layout | scripts/cell_budget.tcl, runs/signoff-final.rst, e218ce0 |
-| hold buffers | < 8% of cell area | 8.11% on the final layout (8,967 buffers, 892.7 um2) | scripts/cell_budget.tcl, runs/signoff-final.rst, e218ce0 |
-| static IR drop | <= 2.5% per rail | VDD 4.13%, VSS 5.68% on the final layout | signoff run, runs/signoff-final.rst, e218ce0 |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | -15.0 ps, 6 endpoints, 46.3 ps in all, on the final layout (functional mode) | signoff run, runs/signoff-vc-copies.rst, c196972 |
+| hold at SS and FF, 5 ps | >= 0 | -0.65 ps at FF, 13 endpoints, both modes | signoff run, runs/signoff-vc-copies.rst, c196972 |
+| max transition, data / clock | 150 ps / 80 ps | data: 3 pins over 150 ps at SS (worst 188.0 ps); clock: 8 pins over 80 ps at SS (worst 93.1 ps), and 11 pins over the sign-off command's 60 ps at TT | signoff run and scripts/clock_tree_report.tcl, runs/signoff-vc-copies.rst, c196972 |
+| port budgets | per interface table; port registers within 50 ps of their mean | constraints pass; port skew 55.8 ps at SS (150 of 984 registers over), 46.4 ps at TT, 41.8 ps at FF | signoff run, runs/signoff-vc-copies.rst, c196972 |
+| SLVT share | <= 32% of cells | 2.88% of cells on the final layout | scripts/cell_budget.tcl, runs/signoff-vc-copies.rst, c196972 |
+| hold buffers | < 8% of cell area | 4.14% on the final layout (4,247 buffers, 433.3 um2) | scripts/cell_budget.tcl, runs/signoff-vc-copies.rst, c196972 |
+| static IR drop | <= 2.5% per rail | VDD 1.69%, VSS 1.65% on the final layout | signoff run, runs/signoff-vc-copies.rst, c196972 |
 | head latency, pins to pins | <= 7 cycles | 7 cycles | signoff bench, test=workload, 2e56a2e |
 | throughput | >= 99.5% | 100% | signoff bench, test=workload, 2e56a2e |
 | head decisions | >= 99.5% of cycles | 100% | signoff bench, test=headrate, 2e56a2e |
 | utilization over the L at freeze | 53% | 53.3% | scripts/check_floorplan.tcl and cell_budget.tcl, runs/place-freeze.rst, 80ce114 |
-| cells | about 50,000 | 55,634 (NONMIN_CANDIDATES = 2) | runs/size.rst, 258343f |
+| cells | about 50,000 | 55,742 synthesized (NONMIN_CANDIDATES = 2) | signoff run, runs/signoff.csv, c196972 |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | signoff --only mutants, 2e56a2e |
 | line and branch coverage | 90% | 100%, 100% | signoff --only coverage, 2e56a2e |
-| detailed routing | no violation | 0 on the routed base and 0 after the post-route repair (689.4 mm, 794,265 vias); the routing, antenna, LVS, grid, structure, placement and macro checks of the sign-off command find nothing on the final layout | make route and make finish, runs/route-table-gap.rst, 4099770 |
+| detailed routing | no violation | 0 on the routed base and 0 after the post-route repair (701.6 mm); the routing, LVS, grid, structure, placement and macro checks of the sign-off command find nothing on the final layout | make signoff, runs/route-vc-copies.rst, c196972 |
 
 ## Worst paths on the final layout
 
-From the sign-off run of runs/signoff-final.rst (extracted parasitics, 5% derates, build of e218ce0):
+From the sign-off run of runs/signoff-vc-copies.rst (extracted parasitics, 5% derates, build of c196972):
 
 | check | mode, corner | slack | from | to |
 |---|---|---|---|---|
-| setup | func, SS | -76.3 ps | `u_route.s2_vc[0]` | `u_route.s3_candidate_base[18]` |
-| setup | shift, SS | +5.52 ns | `xb_grant[0]` (input) | `u_vc_buffer.u_bank_v0_odd.u_macro` |
-| hold | func, FF | -7.7 ps | `s4_write_data[169]` | `u_vc_buffer.u_bank_v0_even.u_macro` (`wd_in[169]`) |
-| hold | shift, FF | -7.7 ps | `s4_write_data[169]` | `u_vc_buffer.u_bank_v0_even.u_macro` (`wd_in[169]`) |
+| setup | func, SS | -15.0 ps | `u_route.u_local_table.local_table.u_macro` (`rd_out[5]`) | `u_route.s3_minimal_base[1]` |
+| setup | shift, SS | +5.51 ns | `rst_n` (input) | `lk_credit[2]` |
+| hold | func, FF | -0.65 ps | `u_write_path.s3_flit[204]` | `s1_flit[192]` (`SI`) |
+| hold | shift, FF | -0.65 ps | `u_write_path.s3_flit[204]` | `s1_flit[192]` (`SI`) |
 
 ## What is closed and what is open
 
 Closed: the specification, the review table, both Murphi models, the full RTL, the testbench with its reference model,
-coverage (in CI) and mutants, constraints by mode, RTL freeze and the outline, the clock tree with the macros on leaf
-buffers of their own and the ungated branch balanced, global routing with no overflow, detailed routing and the
+coverage (in CI) and mutants, constraints by mode, RTL freeze and the outline, the clock tree with the macros on
+clock buffers of their own and the ungated branch balanced, global routing with no overflow, detailed routing and the
 post-route repair with no violation, GDS and views, and the scripts for the own sign-off checks and `make signoff`,
 each seen to fail on planted faults. On the final layout the sign-off command passes gatesim, equivalence, RTL,
-crossings, power, DRC, LVS, corners, parasitics, SDC, exceptions, routing, grid, macros, structure and the goals, and
-the own checks pass the scan shift through all eight chains, the four-state reset, clock slew, SLVT share,
-utilization and the ECO budget (584 endpoints and 37 nets, 0.8% of the instances).
+crossings, power, IR drop, DRC, LVS, corners, parasitics, SDC, exceptions, routing, grid, macros, structure and the
+goals, and the own checks pass the scan shift through all eight chains, the four-state reset, SLVT share, hold-buffer
+area, utilization and the ECO budget (666 endpoints and 37 nets, 1.0% of the instances).
 
-Open, each listed in `signoff/pending` (runs/signoff-final.rst): setup on the cycle 2 route paths from `s2_vc`,
-whose select spans the 64 view columns, so that repair after routing does not converge on it; hold at the SRAM write
-inputs, whose clock pins hang on register leaves about 120 ps after the gated write registers at FF; three data pins
-over 150 ps; the port skew of the output registers; the static drop, on a rail below the VC 3 banks that the grid's
-M5 straps missed by 5 nm and at the local table, which met a single VSS M6 strap; and the hold-buffer area. The next run (runs/route-vc-copies.rst, commit
-a9bf367) carries the VC copies and the grid fixes, and with the macros' clock buffers fed one level higher in the tree (so that
-the macros are clocked before the registers, as the plan intends) it reaches -22.5 ps at global route, against -76.7
-ps before, with 3,766 hold buffers at that stage instead of 8,228; its detailed route and post-route repair are not recorded
-yet.
-The ECO revision is not started. The full sign-off run and the own checks ran through `make signoff` on a build folder whose
-stage stamps matched the committed files, so only the views and reports were rebuilt; a build from an empty folder
-takes about seven hours here and was not run. The post-route repair routes again every net with an M2 stub inside a
-pin of its own net, since such stubs stopped its earlier routes (DRT-1231); with that rule its route ended clean.
-The repair margin of finding R7 is applied at the macro inputs (5 ps), not on the shift paths, since the repair
-cannot target those alone. The tile is one flat level, so flat timing across a hierarchy does not apply. The known
-weaknesses are listed in the review table (doc/design_review.rst), among them that the congestion view's entries for
-VCs 1 to 3 never change a route under the deadlock-free VC rule.
+Open, each listed in `signoff/pending` (runs/signoff-vc-copies.rst):
+- setup on the local table's reads into `s3_minimal_base`: the tree clocks that macro 45 ps after the capturing flops,
+  where the plan wants every macro clocked before the registers;
+- hold at FF on 13 endpoints, 3.8 ps in all, mostly scan inputs fed from the gated write-path branch;
+- three data pins over 150 ps, which the post-route repair leaves because it has no wire parasitics for the nets
+  that it changes;
+- the port skew, now on the late side (congestion broadcast registers, 55.8 ps at SS), which the clock tree estimate
+  of `scripts/explore/port_registers.tcl` had shown on this build;
+- the clock pin slew of two leaf nets (a staging leaf of channel 1 and an `xb_flit` leaf), over both the sign-off
+  command's 60 ps at TT and the own 80 ps at every corner; it is already there on the routed base.
+
+The ECO revision is not started. The last `make signoff` ran on a build folder that was started empty; the stages up
+to global route had run there in an earlier call or been copied from a folder that built them from empty with the same
+input digests, and detailed routing, the repair, GDS, views, the sign-off run and the own checks ran in one call
+(5 h 48 min at 14 threads). The post-route repair routes again every net with an M2 stub inside a pin of its own net,
+since such stubs stopped its earlier routes (DRT-1231); with that rule its route ended clean. The repair margin of
+finding R7 is applied at the macro inputs, not on the shift paths, since the repair cannot target those alone. The
+tile is one flat level, so flat timing across a hierarchy does not apply. The known weaknesses are listed in the
+review table (doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route
+under the deadlock-free VC rule.
 
 ## Documents
 
@@ -118,9 +121,9 @@ own checks on the final layout: scan shift through every chain, the four-state r
 cell budget (utilization, SLVT share, hold buffer area), the clock slew at every pin of the tree at every corner and
 mode (`scripts/clock_tree_report.tcl`, 80 ps), the ECO budget count (`scripts/eco_budget.tcl`) and the latency from
 the bench figure. The tile is one flat level, so flat timing across a hierarchy does not apply. It prints one line per
-check and fails unless every check passes. From an empty build folder it takes about seven hours on this machine at
-12 threads, most of it in detailed routing and in the post-route repair's routing (about 2.5 hours each), and the
-sign-off run about 27 minutes more; a stopped build resumes at the first stage whose inputs changed.
+check and fails unless every check passes. From an empty build folder it takes about seven hours on this machine,
+most of it in detailed routing and in the post-route repair's routing (2 h 23 min and 2 h 14 min at 14 threads in
+runs/route-vc-copies.rst), and the sign-off run about 20 minutes more; a stopped build resumes at the first stage whose inputs changed.
 
 Stages, each a target with its checkpoint in `build/ipu/` and redone when the content of its inputs changes: `make
 synth`, `floorplan`, `pdn`, `place`, `cts` (clock tree and repair), `grt` (global routing and repair), `route`
