@@ -78,3 +78,9 @@ min = 99.5
 [[goal]]
 figure = "bench_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: L in a 281.88 x 187.92 um box
+[[goal]]
+figure = "die_area_um2"
+min = 52970
+max = 52972
