@@ -38,7 +38,12 @@ signoff_step() {
 }
 
 # Tools
-step tools bash -c 'for tool in signoff yosys openroad verilator iverilog jq; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done'
+step tools bash -c 'for tool in signoff yosys openroad verilator iverilog jq python3; do command -v $tool >/dev/null || { echo "missing $tool"; exit 1; }; done'
+
+# Limits of the ECO revision against the base's, and the check seen to fail
+# on altered copies
+step eco-limits scripts/check_eco_limits.py
+step eco-limits-fault tests/cases/eco_limits_faults.sh
 
 # Function: lock, design, bench, coverage, mutants
 step function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
