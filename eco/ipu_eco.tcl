@@ -1,0 +1,504 @@
+# ==========================================================================
+# ipu_eco.tcl : hold and transition ECO on the final layout
+# ==========================================================================
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set base_dir build/ipu
+if {[info exists ::env(ECO_BASE_DIR)] && $::env(ECO_BASE_DIR) ne ""} {
+  set base_dir $::env(ECO_BASE_DIR)
+}
+if {[file normalize $build_dir] eq [file normalize $base_dir]} {
+  error "ipu_eco.tcl: BUILD_DIR must name the ECO's own folder, not the base's $base_dir"
+}
+
+# ECO_STOP=before_route ends the run ahead of detailed routing
+set stop ""
+if {[info exists ::env(ECO_STOP)]} {
+  set stop $::env(ECO_STOP)
+}
+if {$stop ni {"" before_route}} {
+  error "ipu_eco.tcl: unknown ECO_STOP $stop"
+}
+
+set change_limit_pct 4.0
+set eco_slew_limit   100.0
+
+file mkdir $build_dir/reports
+
+# --------------------------------------------------------------------------
+# Base layout
+# --------------------------------------------------------------------------
+
+read_db $base_dir/final.odb
+set block [ord::get_db_block]
+
+proc is_counted {master} {
+  expr {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}}
+}
+
+set base_cells 0
+foreach inst [$block getInsts] {
+  if {[is_counted [$inst getMaster]]} {
+    incr base_cells
+  }
+}
+set change_limit [expr {int($base_cells * $change_limit_pct / 100.0)}]
+puts "eco: base $base_dir/final.odb, $base_cells standard cells without fill, taps and macros,\
+  change limit [format %.0f $change_limit_pct]% ($change_limit cells)"
+
+read_libs {slow fast}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+read_sdc [file join [file dirname [info script]] margins.sdc]
+source $rc_script
+apply_dont_use
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+proc functional_mode {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+proc both_modes {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# The platform's rules hold one process corner, so the base's SPEF files
+# are equal, and each corner reads its own
+read_spef -corner slow $base_dir/views/${design_name}_ss.spef
+read_spef -corner fast $base_dir/views/${design_name}_ff.spef
+
+# --------------------------------------------------------------------------
+# Timing summaries
+# --------------------------------------------------------------------------
+
+# Hold in the functional mode at each corner, and data slew with the scan
+# enable free, which covers both modes. Clock pins keep their 80 ps limit
+# and are counted apart.
+proc timing_summary {label} {
+  functional_mode
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    dict set ends [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
+  }
+  set worst "-"
+  set total 0.0
+  if {[dict size $ends]} {
+    set worst [format %.2f [tcl::mathfunc::min {*}[dict values $ends]]]
+    set total [tcl::mathop::+ {*}[dict values $ends]]
+  }
+  puts [format "eco %s: setup at slow %5d endpoints under 0 ps, worst %s ps, %.1f ps in all" \
+    $label [dict size $ends] $worst $total]
+
+  foreach corner {slow fast} {
+    set ends [dict create]
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+                        -group_path_count 1000000 -endpoint_path_count 1] {
+      set name [get_full_name [$path_end pin]]
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+        dict set ends $name $slack
+      }
+    }
+    set worst "-"
+    set total 0.0
+    if {[dict size $ends]} {
+      set worst [format %.2f [tcl::mathfunc::min {*}[dict values $ends]]]
+      set total [tcl::mathop::+ {*}[dict values $ends]]
+    }
+    puts [format "eco %s: hold at %-4s %5d endpoints under 10 ps, worst %s ps, %.1f ps in all" \
+      $label $corner [dict size $ends] $worst $total]
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_tns -min
+
+  both_modes
+  set data_nets [dict create]
+  set data_pins 0
+  set clock_pins 0
+  set worst_data 0.0
+  set worst_clock 0.0
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set slews {}
+  foreach pin [get_pins */*] {
+    set net [get_nets -quiet -of_objects $pin]
+    set net_name [expr {$net eq "" ? "" : [get_full_name $net]}]
+    lappend slews [get_property $pin slew_max] [llength [get_property $pin clocks]] $net_name
+  }
+  # A port's net carries the port's name
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    lappend slews [get_property $port slew_max] [expr {$name in $clock_ports}] $name
+  }
+  foreach {slew is_clock net_name} $slews {
+    if {![string is double -strict $slew]} continue
+    if {$is_clock} {
+      if {$slew > 80.0} {
+        incr clock_pins
+      }
+      set worst_clock [expr {max($worst_clock, $slew)}]
+    } else {
+      if {$slew > $::eco_slew_limit} {
+        incr data_pins
+        if {$net_name ne ""} {
+          dict set data_nets $net_name 1
+        }
+      }
+      set worst_data [expr {max($worst_data, $slew)}]
+    }
+  }
+  puts [format "eco %s: data slew over %.0f ps at %d pins on %d nets, worst %.1f ps" \
+    $label $::eco_slew_limit $data_pins [dict size $data_nets] $worst_data]
+  puts [format "eco %s: clock slew over 80 ps at %d pins, worst %.1f ps" $label $clock_pins $worst_clock]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+}
+
+puts "=== base layout, extracted parasitics, ECO margins"
+timing_summary base
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+# Fill would leave the repair no free site
+remove_fillers
+
+# Each instance's master and place before the repair, so that only the nets
+# of new, resized or moved cells lose their wires
+set before {}
+set nets_before {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set before $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict lappend nets_before $name [$net getName]
+    }
+  }
+}
+
+global_route -start_incremental
+
+# Slew in both modes, with a margin for the nets whose wires the repair
+# changes, since those lose their extracted parasitics
+both_modes
+repair_design -slew_margin 15
+
+# Hold in the functional mode. The SI pins keep an unconditional hold check
+# with the enable held at 0, so the shift paths are repaired as well.
+functional_mode
+unset_dont_use $delay_cells
+repair_timing -hold -max_buffer_percent 3
+set_dont_use $delay_cells
+
+repair_timing -setup -setup_margin 2
+
+puts "=== after repair, extracted parasitics of the untouched nets"
+timing_summary repair
+
+# --------------------------------------------------------------------------
+# Legalization of new and resized cells
+# --------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict get $before $name] eq $now && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Changed cells
+# --------------------------------------------------------------------------
+
+set touched {}
+set changed_boxes {}
+set new_cells 0
+set resized_cells 0
+set moved_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set now [list $master [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    if {$was eq $now} continue
+    if {[lindex $was 0] ne $master} {
+      incr resized_cells
+    } else {
+      incr moved_cells
+    }
+  } else {
+    incr new_cells
+  }
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set removed_cells 0
+dict for {name nets} $nets_before {
+  if {[$block findInst $name] ne "NULL"} continue
+  incr removed_cells
+  foreach net_name $nets {
+    dict set touched $net_name 1
+  }
+}
+set changed_cells [expr {$new_cells + $resized_cells + $moved_cells}]
+set pin_nets [dict size $touched]
+puts [format "eco: %d new, %d resized, %d moved, %d removed cells; %d changed, %.2f%% of %d base cells (limit %.0f%%)" \
+  $new_cells $resized_cells $moved_cells $removed_cells $changed_cells \
+  [expr {100.0 * $changed_cells / $base_cells}] $base_cells $change_limit_pct]
+
+# --------------------------------------------------------------------------
+# Nets to route again
+# --------------------------------------------------------------------------
+
+# Besides the nets on changed pins, two kinds of net lose their wires.
+# A net whose M1 or M2 shapes or whose vias from those layers overlap a
+# new or moved cell would leave thousands of M1 spacing violations that
+# the router clears only in its later passes. An M2 stub that lies wholly
+# inside an M2 pin of its own net splits the pin's connection at a point
+# that is not an access point, and the router stops on such a pin
+# (DRT-1231) when the edge of a work region falls between the stub's ends.
+set bin_size [expr {2 * [$block getDbUnitsPerMicron]}]
+set bins [dict create]
+foreach box $changed_boxes {
+  lassign $box left bottom right top
+  for {set x [expr {$left / $bin_size}]} {$x <= $right / $bin_size} {incr x} {
+    for {set y [expr {$bottom / $bin_size}]} {$y <= $top / $bin_size} {incr y} {
+      dict lappend bins $x,$y $box
+    }
+  }
+}
+
+proc overlaps_changed_cell {left bottom right top} {
+  global bins bin_size
+  for {set x [expr {$left / $bin_size}]} {$x <= $right / $bin_size} {incr x} {
+    for {set y [expr {$bottom / $bin_size}]} {$y <= $top / $bin_size} {incr y} {
+      if {![dict exists $bins $x,$y]} continue
+      foreach box [dict get $bins $x,$y] {
+        lassign $box cell_left cell_bottom cell_right cell_top
+        if {$left < $cell_right && $right > $cell_left && $bottom < $cell_top && $top > $cell_bottom} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set m2_terms {}
+proc has_m2_shape {mterm} {
+  global m2_terms
+  set key "[[$mterm getMaster] getName]/[$mterm getName]"
+  if {![dict exists $m2_terms $key]} {
+    set found 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+          set found 1
+        }
+      }
+    }
+    dict set m2_terms $key $found
+  }
+  return [dict get $m2_terms $key]
+}
+
+set neighbour_nets 0
+set stub_nets 0
+set decoder [odb::dbWireDecoder]
+set path_codes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                  $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]
+set via_codes  [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]
+set point_codes [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    if {[has_m2_shape [$iterm getMTerm]]} {
+      set box [$iterm getBBox]
+      lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set near 0
+  set stub 0
+  set layer ""
+  set previous ""
+  $decoder begin $wire
+  while {!$near && !$stub} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} break
+    if {$opcode in $path_codes} {
+      set layer_object [$decoder getLayer]
+      set layer [$layer_object getName]
+      set previous ""
+    } elseif {$opcode in $via_codes} {
+      if {$opcode == $::odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+      } else {
+        set via [$decoder getTechVia]
+      }
+      if {$previous ne "" && [[$via getBottomLayer] getName] in {M1 M2}} {
+        lassign $previous x y
+        set box [$via getBBox]
+        set near [overlaps_changed_cell [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+      set layer_object [$decoder getLayer]
+      set layer [$layer_object getName]
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      # The patch's offsets cannot be read from Tcl, so a square of twice
+      # the wire width around its point stands for it
+      if {$previous ne "" && $layer in {M1 M2}} {
+        lassign $previous x y
+        set size [expr {2 * [$layer_object getWidth]}]
+        set near [overlaps_changed_cell [expr {$x - $size}] [expr {$y - $size}] [expr {$x + $size}] [expr {$y + $size}]]
+      }
+    } elseif {$opcode in $point_codes} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$layer in {M1 M2} && $previous ne ""} {
+        lassign $previous x1 y1
+        lassign $point x2 y2
+        set half [expr {[$layer_object getWidth] / 2}]
+        set near [overlaps_changed_cell [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+                    [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+        if {$layer eq "M2" && $point ne $previous} {
+          foreach box $pin_boxes {
+            lassign $box left bottom right top
+            if {min($x1, $x2) >= $left && max($x1, $x2) <= $right && min($y1, $y2) >= $bottom && max($y1, $y2) <= $top} {
+              set stub 1
+            }
+          }
+        }
+      }
+      set previous $point
+    }
+  }
+  if {$near} {
+    incr neighbour_nets
+  } elseif {$stub} {
+    incr stub_nets
+  } else {
+    continue
+  }
+  dict set touched [$net getName] 1
+}
+
+set destroyed 0
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets to route again ($pin_nets on changed pins, $neighbour_nets beside changed cells,\
+  $stub_nets with stubs in a pin), $destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+
+# --------------------------------------------------------------------------
+# Stop before detailed routing
+# --------------------------------------------------------------------------
+
+# Every net gets global-route parasitics here, the untouched ones too, so
+# these figures are an estimate for the whole layout
+if {$stop eq "before_route"} {
+  estimate_parasitics -global_routing
+  puts "=== after global route of the touched nets, global-route parasitics"
+  timing_summary estimate
+  report_design_area
+  write_db $build_dir/before_route.odb
+  puts "eco: stopped before detailed routing, layout in $build_dir/before_route.odb"
+  exit 0
+}
+
+if {$changed_cells > $change_limit} {
+  error "eco: $changed_cells changed cells exceed the limit of $change_limit"
+}
+
+# --------------------------------------------------------------------------
+# Detailed routing of the touched nets
+# --------------------------------------------------------------------------
+
+set_thread_count $::env(THREADS)
+set drc_report $build_dir/reports/eco_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+set violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  set violations [regexp -all -line {violation type} [read $report]]
+  close $report
+}
+puts "eco: detailed route violations $violations"
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+
+# Each threshold flavour brings its own fillers (DPL-0050 otherwise)
+set fillers {}
+foreach vt $cell_vts {
+  foreach cell $fill_cells {
+    lappend fillers [regsub {_L$} $cell "_$vt"]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# --------------------------------------------------------------------------
+# Checks and database
+# --------------------------------------------------------------------------
+
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "power grid of $net is broken"
+  }
+}
+
+report_design_area
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
