@@ -21,3 +21,6 @@ signoff-faults:
 	openroad -exit -no_init -threads $(THREADS) tests/cases/cell_budget_faults.tcl
 	openroad -exit -no_init -threads $(THREADS) tests/cases/clock_tree_report_faults.tcl
 	openroad -exit -no_init -threads $(THREADS) tests/cases/eco_budget_faults.tcl
+	tests/cases/eco_limits_faults.sh
+	openroad -exit -no_init -threads $(THREADS) tests/cases/eco_changes_faults.tcl
+	openroad -exit -no_init -threads $(THREADS) tests/cases/macro_places_faults.tcl
