@@ -187,10 +187,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Slew in both modes, with a margin for the nets whose wires the repair
-# changes, since those lose their extracted parasitics
+# Slew in both modes, to the limit itself. A margin of 15% buffered 990
+# nets for 38 over the limit, and on global-route parasitics the new
+# repeaters cost the local table's reads 31 ps of setup (run eco-trial).
 both_modes
-repair_design -slew_margin 15
+repair_design -slew_margin 0
 
 # Hold in the functional mode. The SI pins keep an unconditional hold check
 # with the enable held at 0, so the shift paths are repaired as well.
@@ -199,7 +200,9 @@ unset_dont_use $delay_cells
 repair_timing -hold -max_buffer_percent 3
 set_dont_use $delay_cells
 
-repair_timing -setup -setup_margin 2
+# New nets carry no wire parasitics until they are routed, so setup is
+# repaired with a margin
+repair_timing -setup -setup_margin 5
 
 puts "=== after repair, extracted parasitics of the untouched nets"
 timing_summary repair
@@ -431,12 +434,10 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/eco_con
 # Stop before detailed routing
 # --------------------------------------------------------------------------
 
-# Every net gets global-route parasitics here, the untouched ones too, so
-# these figures are an estimate for the whole layout
+# Global-route parasitics in this session gave the clock pins 34 ps of
+# slew against 93 ps extracted, so the layout is written for a session of
+# its own to time (scripts/explore/route_estimate.tcl)
 if {$stop eq "before_route"} {
-  estimate_parasitics -global_routing
-  puts "=== after global route of the touched nets, global-route parasitics"
-  timing_summary estimate
   report_design_area
   write_db $build_dir/before_route.odb
   puts "eco: stopped before detailed routing, layout in $build_dir/before_route.odb"
