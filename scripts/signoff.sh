@@ -16,10 +16,15 @@ logs=$build/checks
 report=build/signoff/ipu/report.json
 latency_limit=7
 
-export THREADS=$threads BUILD_DIR=$build TMPDIR=${TMPDIR:-/tmp}
-mkdir -p "$logs"
+eco_build=build/ipu_eco
+eco_logs=$eco_build/checks
+eco_report=build/signoff/ipu_eco/report.json
 
-all_steps="build signoff scan_shift reset_four_state cell_budget clock_slew eco_budget latency"
+export THREADS=$threads BUILD_DIR=$build TMPDIR=${TMPDIR:-/tmp}
+
+base_steps="build signoff scan_shift reset_four_state cell_budget clock_slew eco_budget latency"
+eco_steps="build_eco signoff_eco eco_changes eco_macro_places eco_scan_shift eco_reset_four_state eco_cell_budget eco_clock_slew"
+all_steps="$base_steps $eco_steps"
 steps=${*:-$all_steps}
 for step in $steps; do
   case " $all_steps " in
@@ -51,12 +56,16 @@ record() {
   fi
 }
 
-# Runs a command into its log and shows the log as it goes
+# Runs a command into its log and shows the log as it goes. The ECO's
+# steps keep their logs in the ECO's folder.
+log_dir=$logs
+
 run() {
   local name=$1
   shift
   echo "=== $name: $*"
-  "$@" 2>&1 | tee "$logs/$name.log"
+  mkdir -p "$log_dir"
+  "$@" 2>&1 | tee "$log_dir/$name.log"
   return "${PIPESTATUS[0]}"
 }
 
@@ -194,6 +203,109 @@ if wanted latency; then
   fi
 fi
 
+# --------------------------------------------------------------------------
+# ECO revision: build and sign-off run
+# --------------------------------------------------------------------------
+
+log_dir=$eco_logs
+
+if wanted build_eco; then
+  if run build_eco make eco THREADS="$threads"; then
+    record "ECO build" - pass "make eco"
+  else
+    record "ECO build" - FAIL "make eco stopped, log in $eco_logs/build_eco.log"
+  fi
+fi
+
+if wanted signoff_eco; then
+  run signoff_eco signoff run signoff/ipu_eco.toml -j "$threads" --record
+  status=$?
+  verdict=$(tail -n 1 "$eco_logs/signoff_eco.log")
+  if [ "$status" -eq 0 ] && [ "$verdict" = "SIGNOFF PASS" ]; then
+    record "ECO sign-off run" - pass "$verdict"
+  else
+    record "ECO sign-off run" - FAIL "${verdict:-no verdict} (exit $status)"
+    if [ -f "$eco_report" ]; then
+      open_checks=$(jq -r '.checks | to_entries[] | select(.value.status != "pass" and .value.status != "n/a")
+        | "ipu_eco:\(.key) (\(.value.status))"' "$eco_report" 2> /dev/null | tr '\n' ' ')
+      echo "ECO sign-off checks not passed: ${open_checks:-none found in $eco_report}"
+    fi
+  fi
+fi
+
+# --------------------------------------------------------------------------
+# ECO revision: changed cells and macros against the base
+# --------------------------------------------------------------------------
+
+if wanted eco_changes; then
+  BASE_DB=$build/final.odb ECO_DB=$eco_build/final.odb run eco_changes \
+    openroad -exit -no_init -threads "$threads" scripts/eco_changes.tcl
+  line=$(last_match '^eco_changes: (PASS|FAIL)' "$eco_logs/eco_changes.log")
+  case $line in
+    "eco_changes: PASS, "*) record "ECO changed cells" eco_changes pass "${line#eco_changes: PASS, }" ;;
+    *) record "ECO changed cells" eco_changes FAIL "${line#eco_changes: FAIL, }" ;;
+  esac
+fi
+
+if wanted eco_macro_places; then
+  BASE_DB=$build/final.odb ECO_DB=$eco_build/final.odb run eco_macro_places \
+    openroad -exit -no_init -threads "$threads" scripts/macro_places.tcl
+  line=$(last_match '^macro_places: (PASS|FAIL)' "$eco_logs/eco_macro_places.log")
+  case $line in
+    "macro_places: PASS, "*) record "ECO macro places" eco_macro_places pass "${line#macro_places: PASS, }" ;;
+    *) record "ECO macro places" eco_macro_places FAIL "${line#macro_places: FAIL, }" ;;
+  esac
+fi
+
+# --------------------------------------------------------------------------
+# ECO revision: scan shift and four-state reset
+# --------------------------------------------------------------------------
+
+if wanted eco_scan_shift; then
+  if BUILD_DIR=$eco_build SCAN_DB=$eco_build/final.odb SCAN_THREADS=$threads \
+     run eco_scan_shift scripts/scan_shift.sh; then
+    record "ECO scan shift" eco_scan_shift pass "$(last_match '^ipu_scan_tb: PASS' "$eco_logs/eco_scan_shift.log")"
+  else
+    record "ECO scan shift" eco_scan_shift FAIL "$(last_match 'FAIL' "$eco_logs/eco_scan_shift.log")"
+  fi
+fi
+
+if wanted eco_reset_four_state; then
+  if BUILD_DIR=$eco_build run eco_reset_four_state scripts/four_state.sh "$eco_build/views/ipu.v"; then
+    record "ECO four-state reset" eco_reset_four_state pass \
+      "$(last_match '^ipu_xcheck_tb: PASS' "$eco_logs/eco_reset_four_state.log")"
+  else
+    record "ECO four-state reset" eco_reset_four_state FAIL "$(last_match 'FAIL' "$eco_logs/eco_reset_four_state.log")"
+  fi
+fi
+
+# --------------------------------------------------------------------------
+# ECO revision: cell budget and clock slew
+# --------------------------------------------------------------------------
+
+if wanted eco_cell_budget; then
+  BUILD_DIR=$eco_build BUDGET_DB=$eco_build/final.odb UTIL_TOLERANCE= run eco_cell_budget \
+    openroad -exit -no_init -threads "$threads" scripts/cell_budget.tcl
+  budget_row "ECO SLVT share" slvt_share "$eco_logs/eco_cell_budget.log" eco_slvt_share
+  budget_row "ECO hold buffers" hold_buffer_area "$eco_logs/eco_cell_budget.log" eco_hold_buffer_area
+  budget_row "ECO utilization" utilization "$eco_logs/eco_cell_budget.log" -
+fi
+
+# The extraction rules hold one process corner, so one SPEF serves all three
+if wanted eco_clock_slew; then
+  eco_spef=$eco_build/final.spef
+  if BUILD_DIR=$eco_build CLOCK_DB=$eco_build/final.odb SPEF_SS=$eco_spef SPEF_TT=$eco_spef SPEF_FF=$eco_spef \
+     run eco_clock_slew openroad -exit -no_init -threads "$threads" scripts/clock_tree_report.tcl; then
+    record "ECO clock slew" eco_clock_slew pass \
+      "$(last_match '^clock_tree: pass' "$eco_logs/eco_clock_slew.log" | sed 's/^clock_tree: pass, //')"
+  else
+    record "ECO clock slew" eco_clock_slew FAIL \
+      "$(last_match '^clock_tree: FAIL' "$eco_logs/eco_clock_slew.log" | sed 's/^clock_tree: FAIL //')"
+  fi
+fi
+
+log_dir=$logs
+
 # The tile is one flat level, so no path crosses a partition boundary
 record "flat timing" - n/a "one flat level, no hierarchy to time across"
 
@@ -211,7 +323,7 @@ if [ ${#failed_keys[@]} -gt 0 ]; then
   echo "keys that signoff/pending must list: ${failed_keys[*]}"
 fi
 if [ "$failed" -gt 0 ]; then
-  echo "signoff.sh: $failed checks failed, logs in $logs"
+  echo "signoff.sh: $failed checks failed, logs in $logs and $eco_logs"
   exit 1
 fi
 if [ "$steps" != "$all_steps" ]; then
