@@ -52,7 +52,11 @@ same, global route                        global route  -22.53    -191.59     -2
 same, detailed route, extracted           detailed      -23.51    -85.72      -8.11      -         0    23,430       55,752  route-vc-copies
 same, post-route repair, final layout     final         -15.04    -45.17      -0.65      -         0    23,513       55,752  route-vc-copies
 same, sign-off run (c196972)              sign-off      -15.04    -46.3       -0.65      -         0    23,513       55,752  signoff-vc-copies
+ECO trial, slew margin 15% (0221fe0)      global route  -48.43    -           -4.89      -         -    23,727       55,752  eco-trial
+ECO trial, slew to limit (7ad3193)        global route  -17.03    -           -4.58      -         -    23,590       55,752  eco-trial
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged
-before the clock tree is built.
+before the clock tree is built. The ECO trials are timed with the ECO
+revision's 10 ps of hold uncertainty, on global-route parasitics in a
+session of their own.

@@ -1,0 +1,154 @@
+.. ==========================================================================
+.. eco-trial.rst : ECO stage on the final layout, stopped before routing
+.. ==========================================================================
+
+=============================================
+ECO trial on the final layout, before routing
+=============================================
+
+The ECO revision's stage (``eco/ipu_eco.tcl``) was run on the final layout
+of commit c196972, the build of runs route-vc-copies and
+signoff-vc-copies (``build/ipu/final.odb`` with its SPEF files
+``views/ipu_ss.spef`` and ``views/ipu_ff.spef``). Each run was
+``make eco-trial THREADS=4``, which sets ``ECO_STOP=before_route``: the
+stage repairs, legalizes, removes the wires of the nets to route again and
+global-routes them, then writes ``build/ipu_eco/before_route.odb`` and
+stops ahead of detailed routing. Each run took 6 to 8 minutes. No detailed
+routing, fill or extraction was run, so none of the figures below is a
+sign-off figure.
+
+1. Base layout with the ECO's margins
+=====================================
+
+With 10 ps of hold uncertainty and a 100 ps data slew limit
+(``eco/margins.sdc``), the base reads as follows on its extracted
+parasitics, in the functional mode at SS and FF and with the scan enable
+free for slew:
+
+.. code-block:: text
+
+   eco: base build/ipu/final.odb, 73682 standard cells without fill, taps and macros, change limit 4% (2947 cells)
+   eco base: setup at slow     1 endpoints under 0 ps, worst -15.04 ps, -15.0 ps in all
+   eco base: hold at slow     1 endpoints under 10 ps, worst -0.02 ps, -0.0 ps in all
+   eco base: hold at fast   732 endpoints under 10 ps, worst -5.65 ps, -1571.8 ps in all
+   eco base: data slew over 100 ps at 69 pins on 38 nets, worst 188.0 ps
+   eco base: clock slew over 80 ps at 8 pins, worst 93.1 ps
+
+2. First run: slew margin 15%
+=============================
+
+The first run (script of commit 0221fe0, log kept as
+``build/ipu_eco/logs/eco_trial_margin15.log``) repaired slew to 85 ps, a margin
+of 15% for the nets that lose their extracted parasitics when the repair
+changes them, and setup with 2 ps of margin:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1326 slew violations.
+   [INFO RSZ-0038] Inserted 1478 buffers in 990 nets.
+   [INFO RSZ-0032] Inserted 763 hold buffers.
+   eco: 2241 new, 359 resized, 0 moved, 0 removed cells; 2600 changed, 3.53% of 73682 base cells (limit 4%)
+   eco: 9374 nets to route again (4947 on changed pins, 4141 beside changed cells, 286 with stubs in a pin), 7133 wires removed
+
+The margin buffered 990 nets for 38 that exceed the limit. Timed on
+global-route parasitics in a session of its own
+(``scripts/explore/route_estimate.tcl``, log
+``build/ipu_eco/explore/route_estimate_trial_margin15.log``), the layout missed setup by
+48.4 ps at SS, against 17.0 ps for the base under the same estimate. The
+worst path runs from the local table's read to ``s3_minimal_base[1]``
+through repeaters that the slew repair added (``wire30670``, ``wire30354``,
+``load_slew29752``), which the repair had timed without wire parasitics.
+
+The first run also timed its layout on global-route parasitics in the
+stage's own session, after the repair. There the clock pins read 34.3 ps
+of slew, against 93.1 ps extracted and 105.5 ps for the base on
+global-route parasitics in a fresh session, and hold at FF read -39.5 ps.
+Those figures are not used, and the stage now writes the layout for a
+separate session instead.
+
+3. Second run: slew to the limit, setup margin 5 ps
+===================================================
+
+The second run (script of commit 7ad3193, log
+``build/ipu_eco/logs/eco_trial.log``) repaired slew to the 100 ps limit
+itself and setup with 5 ps of margin:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 38 slew violations.
+   [INFO RSZ-0038] Inserted 26 buffers in 38 nets.
+   [INFO RSZ-0046] Found 732 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 738 hold buffers.
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 32 instances: 4 up, 0 up match, 0 down, 28 VT
+   max displacement           17.3 u
+   eco: 764 new, 29 resized, 0 moved, 0 removed cells; 793 changed, 1.08% of 73682 base cells (limit 4%)
+   eco: 3222 nets to route again (1570 on changed pins, 1361 beside changed cells, 291 with stubs in a pin), 2458 wires removed
+
+On the repair's own view, in which the untouched nets keep their extracted
+parasitics and the new nets have none, setup ended at +5.08 ps and hold at
+0.00 ps at both corners. Data slew stayed over 100 ps at 22 pins on 15
+nets. The worst two, ``wire18872/A`` and ``_53398_/A1`` (188.0 ps), are
+the loads of a BUFx5 net that spans 11.3 um and whose wires are unchanged
+since the base. The repair left them, as the base's post-route repair did.
+
+The own checks on ``before_route.odb`` gave:
+
+.. code-block:: text
+
+   eco_changes: PASS, 793 changed cells, 1.08% of 73682 base cells, limit 4% (2947)
+   macro_places: PASS, 10 macros in the base's places and orientations
+   cell_budget: slvt_share         PASS  2.91% of cells (2166 of 74446), 1.95% of area, limit 32%
+   cell_budget: hold_buffer_area   PASS  4.82% of cell area (4985 buffers, 508.6 um2), limit under 8%
+
+``signoff run --only frozen`` on a copy of ``signoff/ipu_eco.toml`` that
+names this layout passed all six kept kinds with no change, and counted
+764 cells added, 29 resized, none moved or removed, and 2,458 nets to
+route.
+
+4. Before and after
+===================
+
+The table compares the base with the second run's layout. The first
+column of figures is the base on its extracted parasitics, as the stage
+reads it. The last two come from ``scripts/explore/route_estimate.tcl``,
+which gives the base and the trial layout the same global-route parasitics
+in a session of their own (logs ``route_estimate_base.log`` and
+``route_estimate_trial.log`` in ``build/ipu_eco/explore/``).
+
+==============================  =================  ===================  ===================
+figure                          base, extracted    base, global route   trial, global route
+==============================  =================  ===================  ===================
+setup WNS at SS                 -15.04 ps          -17.03 ps            -17.03 ps
+setup endpoints under 0         1                  11                   16
+hold WNS at SS (10 ps)          -0.02 ps           -0.21 ps             none under 0
+hold WNS at FF (10 ps)          -5.65 ps           -7.05 ps             -4.58 ps
+hold endpoints under 0 at FF    732                607                  99
+data nets over 100 ps           38                 27                   21
+worst data pin slew             188.0 ps           180.4 ps             180.4 ps
+worst clock pin slew            93.1 ps            105.5 ps             105.5 ps
+standard cells                  73,682             73,682               74,446
+hold buffers                    4,247, 433.3 um2   4,247, 433.3 um2     4,985, 508.6 um2
+SLVT cells                      2,120 (2.88%)      2,120 (2.88%)        2,166 (2.91%)
+==============================  =================  ===================  ===================
+
+The worst setup endpoint under the estimate is ``u_route.pending_count[128]``
+on both layouts. The trial adds misses on the grant paths into bank v2 odd
+(``ce_in`` -10.20 ps, ``addr_in[3]`` -7.28 ps), where the repair's view had
+them met.
+
+5. What failed or went unchecked
+================================
+
+Detailed routing, fill, extraction and the sign-off run of the ECO were not
+run, so the final figures of the ECO revision are unknown. In particular,
+whether removing the wires of 1,361 nets beside changed cells keeps the
+router from the M1 spacing violations of the base's repair is not shown.
+The global-route estimate does not reproduce the extracted base: it reads
+607 hold endpoints at FF against 732, and a different worst setup path.
+The shift mode was not timed in the stage, whose constraints hold the core
+clock only; its hold comes through the SI pins, which the functional mode
+repairs. The 22 pins over 100 ps on the repair's view, the grant paths to
+bank v2 odd, and the base's setup miss on the local table (-15.04 ps
+extracted) remain open. The clock pin slew (93.1 ps against 80 ps) belongs
+to the frozen tree and cannot change in the ECO.

@@ -75,7 +75,11 @@ Open, each listed in `signoff/pending` (runs/signoff-vc-copies.rst):
 - the clock pin slew of two leaf nets (a staging leaf of channel 1 and an `xb_flit` leaf), over both the sign-off
   command's 60 ps at TT and the own 80 ps at every corner; it is already there on the routed base.
 
-The ECO revision is not started. The last `make signoff` ran on a build folder that was started empty; the stages up
+The ECO revision (10 ps of hold uncertainty, 100 ps of data transition) is a stage on the base's final layout,
+`make eco`, with its own sign-off configuration `signoff/ipu_eco.toml`. It has been run only up to the global route of
+its touched nets (runs/eco-trial.rst): 793 cells changed (1.08% of 73,682, limit 4%), 738 hold buffers and 26 slew
+buffers added, and on global-route parasitics setup stays at the base's -17.0 ps while 99 hold endpoints at FF still
+miss by up to 4.6 ps. Its detailed routing, extraction and sign-off run have not been run. The last `make signoff` ran on a build folder that was started empty; the stages up
 to global route had run there in an earlier call or been copied from a folder that built them from empty with the same
 input digests, and detailed routing, the repair, GDS, views, the sign-off run and the own checks ran in one call
 (5 h 48 min at 14 threads). The post-route repair routes again every net with an M2 stub inside a pin of its own net,
@@ -109,7 +113,8 @@ It runs `signoff run signoff/ipu.toml --only lock,design,bench,coverage,mutants`
 RTL (`scripts/four_state.sh`), the flow through placement (`make place`), the scan shift check
 (`scripts/scan_shift.sh`), `signoff run --early` on the placed database, the floorplan and scan check
 (`scripts/check_floorplan.tcl`) and the cell budget (`scripts/cell_budget.tcl`) on the placed database, and both of
-those on databases with planted faults, which must fail. It ends with a line `N passed, N failed`. The last run from a
+those on databases with planted faults, which must fail. It also holds the ECO revision's limits to the base's
+(`scripts/check_eco_limits.py`, which must fail on altered copies). It ends with a line `N passed, N failed`. The last run from a
 clean clone was of commit 9a848b0 (10 passed, 0 failed, 18 minutes of steps at 14 threads).
 
 The full build and sign-off, outside CI:
@@ -120,7 +125,9 @@ It builds the tile to GDS and the hand-off views, runs `signoff run signoff/ipu.
 own checks on the final layout: scan shift through every chain, the four-state reset check on the final netlist, the
 cell budget (utilization, SLVT share, hold buffer area), the clock slew at every pin of the tree at every corner and
 mode (`scripts/clock_tree_report.tcl`, 80 ps), the ECO budget count (`scripts/eco_budget.tcl`) and the latency from
-the bench figure. The tile is one flat level, so flat timing across a hierarchy does not apply. It prints one line per
+the bench figure. It then builds the ECO revision (`make eco`), runs `signoff run signoff/ipu_eco.toml --record`, and
+the same own checks on the ECO's final layout, with its changed-cell share (`scripts/eco_changes.tcl`, 4%) and the
+macros' places against the base (`scripts/macro_places.tcl`). The tile is one flat level, so flat timing across a hierarchy does not apply. It prints one line per
 check and fails unless every check passes. From an empty build folder it takes about seven hours on this machine,
 most of it in detailed routing and in the post-route repair's routing (2 h 23 min and 2 h 14 min at 14 threads in
 runs/route-vc-copies.rst), and the sign-off run about 20 minutes more; a stopped build resumes at the first stage whose inputs changed.
@@ -133,5 +140,7 @@ synth`, `floorplan`, `pdn`, `place`, `cts` (clock tree and repair), `grt` (globa
 (LEF abstract, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC per mode in `build/ipu/views/`). `THREADS` pins
 the thread count of OpenROAD (default 4). Other targets: `make model` (the Murphi models and their faulty variants),
 `make four-state` (`FOUR_STATE_NETLIST=FILE` picks a netlist), `make scan-shift` (`SCAN_DB=FILE` picks the database),
-`make signoff-faults` (the own sign-off checks against planted faults) and `make picture` (a layout picture from the
+`make signoff-faults` (the own sign-off checks against planted faults), `make eco` (the ECO revision in
+`build/ipu_eco/`: `final.odb`, `final.def`, GDS, SPEF, LEF abstract and netlists, from `build/ipu/final.odb`), `make
+eco-trial` (the ECO stage stopped before detailed routing, `before_route.odb`) and `make picture` (a layout picture from the
 final database, the picture above; `PICTURE_DB` picks another database).
