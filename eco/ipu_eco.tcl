@@ -194,10 +194,13 @@ both_modes
 repair_design -slew_margin 0
 
 # Hold in the functional mode. The SI pins keep an unconditional hold check
-# with the enable held at 0, so the shift paths are repaired as well.
+# with the enable held at 0, so the shift paths are repaired as well. The
+# repair times new nets without wires, and its margin of 5 ps took the
+# endpoints at FF that miss on global-route parasitics from 99 (up to
+# 4.6 ps) to 1 (run eco-trial).
 functional_mode
 unset_dont_use $delay_cells
-repair_timing -hold -max_buffer_percent 3
+repair_timing -hold -hold_margin 5 -max_buffer_percent 3
 set_dont_use $delay_cells
 
 # New nets carry no wire parasitics until they are routed, so setup is
