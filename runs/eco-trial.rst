@@ -69,9 +69,9 @@ separate session instead.
 3. Second run: slew to the limit, setup margin 5 ps
 ===================================================
 
-The second run (script of commit 7ad3193, log
-``build/ipu_eco/logs/eco_trial.log``) repaired slew to the 100 ps limit
-itself and setup with 5 ps of margin:
+The second run (script of commit 7ad3193, log kept as
+``build/ipu_eco/logs/eco_trial_hold0.log``) repaired slew to the 100 ps
+limit itself and setup with 5 ps of margin:
 
 .. code-block:: text
 
@@ -81,7 +81,6 @@ itself and setup with 5 ps of margin:
    [INFO RSZ-0032] Inserted 738 hold buffers.
    [INFO RSZ-0094] Found 3 endpoints with setup violations.
    [INFO RSZ-0051] Resized 32 instances: 4 up, 0 up match, 0 down, 28 VT
-   max displacement           17.3 u
    eco: 764 new, 29 resized, 0 moved, 0 removed cells; 793 changed, 1.08% of 73682 base cells (limit 4%)
    eco: 3222 nets to route again (1570 on changed pins, 1361 beside changed cells, 291 with stubs in a pin), 2458 wires removed
 
@@ -92,63 +91,101 @@ nets. The worst two, ``wire18872/A`` and ``_53398_/A1`` (188.0 ps), are
 the loads of a BUFx5 net that spans 11.3 um and whose wires are unchanged
 since the base. The repair left them, as the base's post-route repair did.
 
-The own checks on ``before_route.odb`` gave:
+On global-route parasitics the setup misses stayed those of the base, with
+the grant paths into bank v2 odd added (``ce_in`` -10.20 ps), but 99 hold
+endpoints at FF still missed, by up to 4.58 ps.
+
+4. Third run: hold margin 5 ps
+==============================
+
+The third run added a hold margin of 5 ps to the second (script of commit
+08cd8fb, which differs from what ran by a comment only; log
+``build/ipu_eco/logs/eco_trial.log``):
 
 .. code-block:: text
 
-   eco_changes: PASS, 793 changed cells, 1.08% of 73682 base cells, limit 4% (2947)
+   [INFO RSZ-0034] Found 38 slew violations.
+   [INFO RSZ-0046] Found 2255 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2250 hold buffers.
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 32 instances: 4 up, 0 up match, 0 down, 28 VT
+   max displacement           17.3 u
+   eco: 2276 new, 29 resized, 0 moved, 0 removed cells; 2305 changed, 3.13% of 73682 base cells (limit 4%)
+   eco: 8398 nets to route again (4544 on changed pins, 3570 beside changed cells, 284 with stubs in a pin), 6122 wires removed
+
+The repair's view ended at +5.08 ps of setup and +5.00 ps of hold, with 22
+data pins on 15 nets over 100 ps as in the second run. The own checks on
+``before_route.odb`` gave:
+
+.. code-block:: text
+
+   eco_changes: PASS, 2305 changed cells, 3.13% of 73682 base cells, limit 4% (2947)
    macro_places: PASS, 10 macros in the base's places and orientations
-   cell_budget: slvt_share         PASS  2.91% of cells (2166 of 74446), 1.95% of area, limit 32%
-   cell_budget: hold_buffer_area   PASS  4.82% of cell area (4985 buffers, 508.6 um2), limit under 8%
+   cell_budget: slvt_share         PASS  2.85% of cells (2166 of 75958), 1.92% of area, limit 32%
+   cell_budget: hold_buffer_area   PASS  6.20% of cell area (6497 buffers, 662.9 um2), limit under 8%
 
 ``signoff run --only frozen`` on a copy of ``signoff/ipu_eco.toml`` that
-names this layout passed all six kept kinds with no change, and counted
-764 cells added, 29 resized, none moved or removed, and 2,458 nets to
-route.
+names this layout (and on the second run's, before it) passed all six kept
+kinds with no change. It counted 2,276 cells added, 29 resized, none moved
+or removed, and 6,122 nets to route, the figures of the stage's own count.
 
-4. Before and after
+``signoff run signoff/ipu_eco.toml --early`` on the second run's layout
+(now kept as ``build/ipu_eco/before_route_hold0.odb``) passed lock, placement, exceptions, constrained
+and sdc, so the base's constraints with ``eco/margins.sdc`` meet the ECO's
+limits in both modes.
+
+5. Before and after
 ===================
 
-The table compares the base with the second run's layout. The first
-column of figures is the base on its extracted parasitics, as the stage
-reads it. The last two come from ``scripts/explore/route_estimate.tcl``,
-which gives the base and the trial layout the same global-route parasitics
-in a session of their own (logs ``route_estimate_base.log`` and
-``route_estimate_trial.log`` in ``build/ipu_eco/explore/``).
+The table compares the base with the layouts of the second and third runs.
+The first column of figures is the base on its extracted parasitics, as
+the stage reads it. The others come from
+``scripts/explore/route_estimate.tcl``, which gives each layout the same
+global-route parasitics in a session of its own (logs
+``route_estimate_base.log``, ``route_estimate_trial.log`` and
+``route_estimate_trial_hold5.log`` in ``build/ipu_eco/explore/``).
 
-==============================  =================  ===================  ===================
-figure                          base, extracted    base, global route   trial, global route
-==============================  =================  ===================  ===================
-setup WNS at SS                 -15.04 ps          -17.03 ps            -17.03 ps
-setup endpoints under 0         1                  11                   16
-hold WNS at SS (10 ps)          -0.02 ps           -0.21 ps             none under 0
-hold WNS at FF (10 ps)          -5.65 ps           -7.05 ps             -4.58 ps
-hold endpoints under 0 at FF    732                607                  99
-data nets over 100 ps           38                 27                   21
-worst data pin slew             188.0 ps           180.4 ps             180.4 ps
-worst clock pin slew            93.1 ps            105.5 ps             105.5 ps
-standard cells                  73,682             73,682               74,446
-hold buffers                    4,247, 433.3 um2   4,247, 433.3 um2     4,985, 508.6 um2
-SLVT cells                      2,120 (2.88%)      2,120 (2.88%)        2,166 (2.91%)
-==============================  =================  ===================  ===================
+============================  ================  ================  ================  ================
+figure                        base, extracted   base, estimate    second run        third run
+============================  ================  ================  ================  ================
+setup WNS at SS               -15.04 ps         -17.03 ps         -17.03 ps         -17.03 ps
+setup endpoints under 0       1                 11                16                16
+hold WNS at SS (10 ps)        -0.02 ps          -0.21 ps          none under 0      none under 0
+hold WNS at FF (10 ps)        -5.65 ps          -7.05 ps          -4.58 ps          -0.44 ps
+hold endpoints under 0, FF    732               607               99                1
+data nets over 100 ps         38                27                21                22
+worst data pin slew           188.0 ps          180.4 ps          180.4 ps          180.4 ps
+worst clock pin slew          93.1 ps           105.5 ps          105.5 ps          105.5 ps
+standard cells                73,682            73,682            74,446            75,958
+changed cells                 -                 -                 793 (1.08%)       2,305 (3.13%)
+hold buffers                  4,247             4,247             4,985             6,497
+hold buffer area              433.3 um2, 4.14%  433.3 um2, 4.14%  508.6 um2, 4.82%  662.9 um2, 6.20%
+SLVT cells                    2,120 (2.88%)     2,120 (2.88%)     2,166 (2.91%)     2,166 (2.85%)
+============================  ================  ================  ================  ================
 
 The worst setup endpoint under the estimate is ``u_route.pending_count[128]``
-on both layouts. The trial adds misses on the grant paths into bank v2 odd
-(``ce_in`` -10.20 ps, ``addr_in[3]`` -7.28 ps), where the repair's view had
-them met.
+on every layout. The third run's grant paths into bank v2 odd miss by up to
+12.61 ps (``addr_in[2]``), against 10.20 ps in the second, where the
+repair's view had them met. The hold margin closes hold on the estimate for
+three times the hold buffers of the second run, and leaves 642 of the 2,947
+changed cells that the limit allows.
 
-5. What failed or went unchecked
+6. What failed or went unchecked
 ================================
 
 Detailed routing, fill, extraction and the sign-off run of the ECO were not
 run, so the final figures of the ECO revision are unknown. In particular,
-whether removing the wires of 1,361 nets beside changed cells keeps the
-router from the M1 spacing violations of the base's repair is not shown.
-The global-route estimate does not reproduce the extracted base: it reads
-607 hold endpoints at FF against 732, and a different worst setup path.
-The shift mode was not timed in the stage, whose constraints hold the core
-clock only; its hold comes through the SI pins, which the functional mode
-repairs. The 22 pins over 100 ps on the repair's view, the grant paths to
-bank v2 odd, and the base's setup miss on the local table (-15.04 ps
-extracted) remain open. The clock pin slew (93.1 ps against 80 ps) belongs
-to the frozen tree and cannot change in the ECO.
+whether removing the wires of the nets beside changed cells keeps the
+router from the M1 spacing violations of the base's repair is not shown,
+and the third run leaves 8,398 nets to route, against 2,309 in the base's
+repair. The global-route estimate does not reproduce the extracted base:
+it reads 607 hold endpoints at FF against 732, and a different worst setup
+path. The shift mode was not timed in the stage, whose constraints hold the
+core clock only; its hold comes through the SI pins, which the functional
+mode repairs. The 22 data pins over 100 ps on the repair's view, the grant
+paths to bank v2 odd, and the base's setup miss on the local table
+(-15.04 ps extracted) remain open. The clock pin slew (93.1 ps against
+80 ps) belongs to the frozen tree and cannot change in the ECO. The
+configuration's limits are not locked, so the sign-off command's lock
+check does not hold them; ``scripts/check_eco_limits.py`` holds them to
+the locked base limits in CI.

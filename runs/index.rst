@@ -54,6 +54,7 @@ same, post-route repair, final layout     final         -15.04    -45.17      -0
 same, sign-off run (c196972)              sign-off      -15.04    -46.3       -0.65      -         0    23,513       55,752  signoff-vc-copies
 ECO trial, slew margin 15% (0221fe0)      global route  -48.43    -           -4.89      -         -    23,727       55,752  eco-trial
 ECO trial, slew to limit (7ad3193)        global route  -17.03    -           -4.58      -         -    23,590       55,752  eco-trial
+ECO trial, hold margin 5 ps (08cd8fb)     global route  -17.03    -           -0.44      -         -    23,745       55,752  eco-trial
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

@@ -77,9 +77,10 @@ Open, each listed in `signoff/pending` (runs/signoff-vc-copies.rst):
 
 The ECO revision (10 ps of hold uncertainty, 100 ps of data transition) is a stage on the base's final layout,
 `make eco`, with its own sign-off configuration `signoff/ipu_eco.toml`. It has been run only up to the global route of
-its touched nets (runs/eco-trial.rst): 793 cells changed (1.08% of 73,682, limit 4%), 738 hold buffers and 26 slew
-buffers added, and on global-route parasitics setup stays at the base's -17.0 ps while 99 hold endpoints at FF still
-miss by up to 4.6 ps. Its detailed routing, extraction and sign-off run have not been run. The last `make signoff` ran on a build folder that was started empty; the stages up
+its touched nets (runs/eco-trial.rst): 2,305 cells changed (3.13% of 73,682, limit 4%), 2,250 hold buffers and 26
+slew buffers added (hold buffers 6.20% of cell area). On global-route parasitics one hold endpoint at FF misses by
+0.44 ps and setup stays at the base's -17.0 ps, with the grant paths into bank v2 odd at -12.6 ps. Its detailed
+routing, extraction and sign-off run have not been run. The last `make signoff` ran on a build folder that was started empty; the stages up
 to global route had run there in an earlier call or been copied from a folder that built them from empty with the same
 input digests, and detailed routing, the repair, GDS, views, the sign-off run and the own checks ran in one call
 (5 h 48 min at 14 threads). The post-route repair routes again every net with an M2 stub inside a pin of its own net,
