@@ -21,9 +21,6 @@ if {$stop ni {"" before_route}} {
   error "ipu_eco.tcl: unknown ECO_STOP $stop"
 }
 
-set change_limit_pct 4.0
-set eco_slew_limit   100.0
-
 file mkdir $build_dir/reports
 
 # --------------------------------------------------------------------------
@@ -33,13 +30,11 @@ file mkdir $build_dir/reports
 read_db $base_dir/final.odb
 set block [ord::get_db_block]
 
-proc is_counted {master} {
-  expr {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}}
-}
-
+set change_limit_pct 4.0
 set base_cells 0
 foreach inst [$block getInsts] {
-  if {[is_counted [$inst getMaster]]} {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
     incr base_cells
   }
 }
@@ -74,6 +69,8 @@ read_spef -corner fast $base_dir/views/${design_name}_ff.spef
 # Hold in the functional mode at each corner, and data slew with the scan
 # enable free, which covers both modes. Clock pins keep their 80 ps limit
 # and are counted apart.
+set eco_slew_limit 100.0
+
 proc timing_summary {label} {
   functional_mode
   set ends [dict create]
