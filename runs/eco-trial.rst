@@ -99,8 +99,10 @@ endpoints at FF still missed, by up to 4.58 ps.
 ==============================
 
 The third run added a hold margin of 5 ps to the second (script of commit
-08cd8fb, which differs from what ran by a comment only; log
-``build/ipu_eco/logs/eco_trial.log``):
+08cd8fb, which differs from what ran by a comment only; log kept as
+``build/ipu_eco/logs/eco_trial_08cd8fb.log``). It was run again with the
+script of commit 1f4e191, which moves two settings, and gave the same lines
+(log ``build/ipu_eco/logs/eco_trial.log``):
 
 .. code-block:: text
 
