@@ -58,7 +58,11 @@ proc both_modes {} {
 }
 
 # The platform's rules hold one process corner, so the base's SPEF files
-# are equal, and each corner reads its own
+# are equal, and each corner reads its own. Placement estimates come first,
+# so that the nets that the repair changes or adds get wire parasitics of
+# their own (without them the repair takes new nets for zero wire); the
+# SPEF then replaces the estimates of every routed net.
+estimate_parasitics -placement
 read_spef -corner slow $base_dir/views/${design_name}_ss.spef
 read_spef -corner fast $base_dir/views/${design_name}_ff.spef
 
@@ -221,6 +225,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# New and resized cells keep one site free on each side, so that they do not
+# meet the via landings of routed neighbours on M1
+set placed_again {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED SUGGESTED PLACED}} {
+    lappend placed_again [$inst getName]
+  }
+}
+set_placement_padding -instances [lmap name $placed_again {get_cells $name}] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

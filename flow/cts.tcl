@@ -54,11 +54,15 @@ puts "macro clock pins taken off the root net: [llength $macro_clock_pins]"
 
 set clock_buffer BUFx12_ASAP7_75t_L
 
+# Leaf clusters span at most 25 um. At 50 um a staging leaf of channel 1
+# took two groups of registers 45 um apart, and its far pins reached 93 ps
+# of clock slew at SS after routing (run signoff-vc-copies).
+
 # Dummy loads are left out. The tree builder picks them from the SLVT
 # inverters and then stops, as it finds no master for them (CTS-0118).
 
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 25 \
   -balance_levels -apply_ndr root_only -repair_clock_nets -dont_use_dummy_load
 
 # --------------------------------------------------------------------------
@@ -162,112 +166,223 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
 
 # --------------------------------------------------------------------------
-# Balance of gated and ungated registers
+# Balance of the leaves
 # --------------------------------------------------------------------------
 
-# The tree builder balances the gated branches against the ungated ones
-# coarsely, and leaves the ungated registers and the macros about 40 to
-# 60 ps ahead of the gated ones at SS. Port budgets count from the mean
-# arrival, so the ungated branch is delayed at its root, one buffer at a
-# time, while its mean stays at or below the gated mean. A stage past the
-# gated mean would clock the banks after the registers that write them and
-# cost each bank input another hold buffer.
-proc gated_sink {iterm} {
-  set net [$iterm getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      return 1
-    }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
+# The tree builder leaves the register leaves spread over about 120 ps at SS
+# (433 to 550 ps on the tree of run route-vc-copies, the same spread after
+# routing), which breaks the port skew limit and makes the earliest capture
+# flops miss setup from the macros. The latest leaves are the far corners of
+# the L, which the long-wire repair above reaches through up to six
+# repeaters, so the rest of the tree is delayed to meet them. Every subtree
+# whose registers all arrive more than balance_low ps before the target gets
+# clock buffers in front of its root, as many as bring its mean to the
+# target without its latest register passing the target by more than
+# balance_high ps. The target lies balance_high ps below the latest
+# register, and the macros aim balance_macro ps before it, as the plan
+# clocks them ahead of the registers.
+set balance_low    12.0
+set balance_high   25.0
+set balance_macro  35.0
+
+proc is_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return [expr {[[$iterm getMTerm] getName] eq "clk"}]
   }
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [$master getName]]}]
 }
 
-set gated_pins {}
-set ungated_pins {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
-  set iterm [$inst findITerm CLK]
-  set pin [get_pins "[$inst getName]/CLK"]
-  if {[gated_sink $iterm]} {
-    lappend gated_pins $pin
-  } else {
-    lappend ungated_pins $pin
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
   }
+  return NULL
 }
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+proc clock_input {inst} {
+  set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name]} {
+    return [$inst findITerm CLK]
   }
-  return [expr {$total / [llength $pins]}]
+  return [$inst findITerm A]
 }
 
-# The ungated root is the highest net above an ungated leaf buffer whose
-# subtree holds no clock gate
-proc reaches_gate {net} {
+# Arrivals below each tree node: min, max, sum and count of the register
+# clock pins, and the macro pins with their arrival
+proc subtree {net} {
+  global subtree_stats sink_arrival
+  set low 1e9
+  set high -1e9
+  set sum 0.0
+  set count 0
+  set macros {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[string match ICG* $master_name]} {
-      return 1
+    if {[is_sink $iterm]} {
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+      dict set sink_arrival $pin_name $arrival
+      if {[[$inst getMaster] isBlock]} {
+        lappend macros $arrival
+      } else {
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+      continue
     }
-    if {[regexp {^(BUF|INV|HB)} $master_name]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && [reaches_gate $output]} {
-        return 1
+    if {[clock_input $inst] eq "NULL"} continue
+    set output [clock_output $inst]
+    if {$output eq "NULL"} continue
+    lassign [subtree $output] child_low child_high child_sum child_count child_macros
+    dict set subtree_stats [$inst getName] [list $child_low $child_high $child_sum $child_count $child_macros]
+    set low [expr {min($low, $child_low)}]
+    set high [expr {max($high, $child_high)}]
+    set sum [expr {$sum + $child_sum}]
+    incr count $child_count
+    lappend macros {*}$child_macros
+  }
+  list $low $high $sum $count $macros
+}
+
+proc delay_node {inst stages} {
+  global balance_index clock_buffer dbu
+  set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+  set input [clock_input $inst]
+  set pin_name "[$inst getName]/[[$input getMTerm] getName]"
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set net [[clock_input $inst] getNet]
+    insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $pin_name] -buffer_cell $clock_buffer \
+      -location $location -buffer_name clkbuf_balance_$balance_index -net_name clknet_balance_$balance_index
+    incr balance_index
+  }
+}
+
+# Top-down: a node wholly early is delayed, a mixed one is split. Early
+# registers hung on a mixed net itself get a buffer of their own, which the
+# next round can delay further.
+proc balance_node {net} {
+  global subtree_stats balance_target balance_low balance_high balance_macro stage_delay delayed_nodes
+  global balance_index clock_buffer dbu sink_arrival
+  set early_pins {}
+  set xs {}
+  set ys {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_sink $iterm] && ![[$inst getMaster] isBlock]} {
+      set pin_name "[$inst getName]/CLK"
+      if {[dict get $sink_arrival $pin_name] < $balance_target - $balance_low} {
+        lappend early_pins $pin_name
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      } else {
+        incr others
+      }
+    } else {
+      incr others
+    }
+  }
+  if {[llength $early_pins] > 0 && $others > 0} {
+    set location [list [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / double($dbu)}] \
+                      [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]]
+    set load_pins [lmap pin_name $early_pins {get_pins $pin_name}]
+    insert_buffer -net [get_nets [$net getName]] -load_pins $load_pins -buffer_cell $clock_buffer \
+      -location $location -buffer_name clkbuf_balance_$balance_index -net_name clknet_balance_$balance_index
+    lappend delayed_nodes [list clkbuf_balance_$balance_index 1]
+    incr balance_index
+  }
+
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [is_sink $iterm]} continue
+    set inst [$iterm getInst]
+    if {![dict exists $subtree_stats [$inst getName]]} continue
+    lassign [dict get $subtree_stats [$inst getName]] low high sum count macros
+    if {$count == 0} {
+      if {[llength $macros] == 1} {
+        set stages [expr {int(floor(($balance_target - $balance_macro - [lindex $macros 0]) / $stage_delay + 0.5))}]
+        if {$stages > 0} {
+          delay_node $inst $stages
+          lappend delayed_nodes [list [$inst getName] $stages]
+        }
+      } elseif {[llength $macros] > 1} {
+        balance_node [clock_output $inst]
+      }
+      continue
+    }
+    set mean [expr {$sum / $count}]
+    if {$high <= $balance_target + $balance_high && $low < $balance_target - $balance_low && [llength $macros] == 0} {
+      set stages [expr {int(floor(($balance_target - $mean) / $stage_delay + 0.5))}]
+      while {$stages > 0 && $high + $stages * $stage_delay > $balance_target + $balance_high} {
+        incr stages -1
+      }
+      if {$stages > 0} {
+        delay_node $inst $stages
+        lappend delayed_nodes [list [$inst getName] $stages]
+        continue
       }
     }
+    set early_macro 0
+    foreach macro $macros {
+      if {$macro < $balance_target - $balance_macro - $balance_low} {
+        set early_macro 1
+      }
+    }
+    if {$low < $balance_target - $balance_low || $early_macro} {
+      balance_node [clock_output $inst]
+    }
   }
-  return 0
 }
 
-set net [[[lindex $leaves 0 0] findITerm A] getNet]
-while {1} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} break
-  set input [[$driver getInst] findITerm A]
-  if {$input eq "NULL"} break
-  set input_net [$input getNet]
-  if {[reaches_gate $input_net]} break
-  set net $input_net
+proc report_balance {label} {
+  global block
+  set arrivals {}
+  set macro_arrivals {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend macro_arrivals [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+    } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+      lappend arrivals [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts [format "clock arrival %s: registers %.1f / %.1f / %.1f ps (min / mean / max), macros %.1f to %.1f ps" $label \
+    [tcl::mathfunc::min {*}$arrivals] $mean $latest \
+    [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+  return $latest
 }
-set ungated_root [$net getName]
 
-set delay_index 0
-set stage_delay 0.0
-set previous_mean ""
-while {1} {
+estimate_parasitics -placement
+set latest [report_balance "after the tree"]
+set balance_target [expr {$latest - $balance_high}]
+set balance_index 0
+
+# A BUFx12 stage with one clock buffer as its load, measured on the first
+# delayed node below
+set stage_delay 24.0
+foreach round {1 2 3 4} {
+  set subtree_stats [dict create]
+  set sink_arrival [dict create]
+  subtree [$block findNet clk]
+  set delayed_nodes {}
+  balance_node [$block findNet clk]
+  set stages 0
+  foreach node $delayed_nodes {
+    incr stages [lindex $node 1]
+  }
+  puts "balance round $round: target [format %.1f $balance_target] ps, [llength $delayed_nodes] nodes delayed by $stages buffers"
   estimate_parasitics -placement
-  set gated_mean [mean_arrival $gated_pins]
-  set ungated_mean [mean_arrival $ungated_pins]
-  if {$previous_mean ne ""} {
-    set stage_delay [expr {$ungated_mean - $previous_mean}]
-  }
-  set previous_mean $ungated_mean
-  puts [format "mean clock arrival: gated %.1f ps (%d), ungated %.1f ps (%d), ungated root %s" \
-    $gated_mean [llength $gated_pins] $ungated_mean [llength $ungated_pins] $ungated_root]
-  if {$ungated_mean > $gated_mean - 12.0 || $delay_index >= 6} {
-    break
-  }
-  if {$ungated_mean + $stage_delay > $gated_mean} {
-    puts [format "next stage (%.1f ps) would pass the gated mean" $stage_delay]
-    break
-  }
-  set root_driver [[[$block findNet $ungated_root] getFirstOutput] getInst]
-  set location [lmap value [$root_driver getLocation] {expr {double($value) / $dbu}}]
-  insert_buffer -net [get_nets $ungated_root] -buffer_cell $clock_buffer -location $location \
-    -buffer_name clkbuf_balance_$delay_index -net_name clknet_balance_$delay_index
-  incr delay_index
+  report_balance "after balance round $round"
+  if {[llength $delayed_nodes] == 0} break
 }
 
 # --------------------------------------------------------------------------
@@ -306,6 +421,7 @@ repair_timing -hold -max_buffer_percent 12
 set_dont_use $delay_cells
 unset_clock_uncertainty -hold [get_pins $macro_clock_names]
 
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

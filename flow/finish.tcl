@@ -31,6 +31,12 @@ file mkdir $build_dir/reports
 # Parasitics of the routed wires, from extract.tcl
 # --------------------------------------------------------------------------
 
+# Placement estimates come first, so that the nets that the repair changes
+# or adds get wire parasitics of their own. Without them (EST-0027) the
+# repair took the new nets for zero wire and left 45 um nets at 188 ps of
+# slew (run signoff-vc-copies). The SPEF then replaces the estimates of
+# every routed net.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_route.spef
 }
@@ -66,9 +72,11 @@ global_route -start_incremental
 
 # Slew first (both modes), then hold in the functional mode with 5 ps more
 # at the macro inputs as in the earlier stages, then setup, which keeps the
-# hold slack that it finds
+# hold slack that it finds. The slew target here is 120 ps, below the 150 ps
+# limit, so that the stage changes few nets; the earlier stages aim at
+# 100 ps.
 both_modes
-repair_design -slew_margin 35
+repair_design -slew_margin 20
 
 functional_mode
 set macro_clock_names {}
@@ -79,15 +87,21 @@ foreach inst [$block getInsts] {
 }
 set_clock_uncertainty -hold 10 [get_pins $macro_clock_names]
 unset_dont_use $delay_cells
-repair_timing -hold -max_buffer_percent 4
+# The sign-off run read hold 0.65 ps short on 13 scan inputs that this
+# repair had passed (run signoff-vc-copies), so it keeps 3 ps in hand.
+repair_timing -hold -hold_margin 3 -max_buffer_percent 4
 set_dont_use $delay_cells
 unset_clock_uncertainty -hold [get_pins $macro_clock_names]
 
 repair_timing -setup -setup_margin 2
 
 # Cells that the repair left alone are locked, so that legalization moves
-# only new and resized cells
+# only new and resized cells. These keep one site free on each side, since
+# a new cell that abuts a routed one meets its via landings on M1: the
+# router of run signoff-vc-copies kept 2,026 such M1 spacing violations
+# through the three passes that leave routed nets in place.
 set locked {}
+set placed_again {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} continue
@@ -97,6 +111,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED SUGGESTED PLACED}} {
+    lappend placed_again [$inst getName]
+  }
+}
+set_placement_padding -instances [lmap name $placed_again {get_cells $name}] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

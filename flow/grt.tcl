@@ -29,11 +29,15 @@ proc both_modes {} {
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
-# M2 carries the cell pins and the M1/M2 rails, so it keeps more headroom
-# for the detailed router than the layers above.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$max_signal_layer 0.20
+# M2 carries the cell pins and the M1/M2 rails, and M3 and M4 the pin
+# access above them, so they keep more headroom for the detailed router than
+# the layers above. At 0.45, 0.30 and 0.20 the router's first pass left
+# 17,089 violations, 13,000 of them on M2 to M4, and took 2 h 23 min in all,
+# while M5 to M7 stayed under a quarter used (run route-vc-copies).
+set_global_routing_layer_adjustment M2 0.60
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-$max_signal_layer 0.15
 
 file mkdir $build_dir/reports
 
@@ -47,6 +51,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/repor
 # route. An incremental route of the repaired nets gave them detours that
 # cost 50 ps on the worst path (-75.8 ps, against -26.5 ps for a full route
 # of the same placement), and the detailed router follows those guides.
+set_placement_padding -global -left 1 -right 1
 set macro_clock_names {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -79,6 +84,23 @@ foreach round {1 2} {
   check_placement -verbose
   global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/grt_congestion_$round.rpt
 }
+
+# --------------------------------------------------------------------------
+# Slew after the last route
+# --------------------------------------------------------------------------
+
+# The last full route detours some long nets past what the repair saw, and
+# on the tree of run route-vc-copies nine pins ended over the 150 ps limit
+# here (wire18872/A 180 ps, 188 ps after detailed routing). These nets are
+# repaired once more and only they are routed again.
+estimate_parasitics -global_routing
+both_modes
+global_route -start_incremental
+repair_design -slew_margin 35
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/grt_congestion_slew.rpt
+functional_mode
 
 # --------------------------------------------------------------------------
 # Reports

@@ -62,6 +62,11 @@ estimate_parasitics -placement
 repair_design -slew_margin 20
 functional_mode
 
+# One free site beside every cell. With cells abutted, the detailed router's
+# first pass left 17,089 violations, most of them end-of-line keep-outs and
+# shorts on M2 at the cell pins, spread over all the logic (run
+# route-vc-copies), and its next passes rerouted nearly every region.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

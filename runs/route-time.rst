@@ -1,0 +1,150 @@
+.. ==========================================================================
+.. route-time.rst : run time of detailed routing, and the clock balance
+.. ==========================================================================
+
+==========================================
+Run time of detailed routing, and balance
+==========================================
+
+The first full pass (run route-vc-copies) took 2 h 23 min in detailed
+routing and 2 h 14 min more in the post-route repair's routing of 2,309
+nets, at 14 threads, so that one ``make signoff`` from an empty build
+folder took about 7 h. Its sign-off run (run signoff-vc-copies) left the
+clock checks open as well. This record gives the router's own figures,
+the causes read from them, and the changes to placement, the clock tree,
+global routing and the post-route repair that followed.
+
+1. What the router spent its time on
+====================================
+
+The first pass of the router was run again alone on the global route of
+c196972 (``scripts/explore/route_iter0.tcl``, 8 threads, with the
+router's per-region debug lines), which gave the same result as the full
+run (703,933 um and 776,461 vias after the pass) and its violations with
+their places.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17089.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4  ...
+   EOL                  0      0    752      0    151      0    116
+   Metal Spacing       47      0    466      0   1251      0    491
+   Recheck              2      0   2561      0   1677      0    645
+   Short                0      1   1220     46    356     23    430
+   eolKeepOut           0      0   4614      0    547      0    710
+   [INFO DRT-0267] cpu time = 06:26:21, elapsed time = 00:52:33, peak = 27536.56 (MB)
+
+The violations are spread over all the logic, 100 to 550 in each
+20 um square, with the most in the route queue's corner right of bank
+v2_odd. More than half lie on M2, where the cell pins are reached:
+end-of-line keep-outs (4,614), regions left for a recheck (2,561),
+shorts (1,220) and end-of-line spacing (752). 1,784 (10%) involve the
+power grid, mostly M3 spacing at the M2-to-M5 via stacks, and 3,214
+(19%) a clock net. The scan flop (SDFHx1) has its D, SE and SI pins
+partly on M2, and so has the clock gate's CLK pin, so that 11,292 flops
+block M2 tracks of their own row; the same pins are the cause of the
+455 nets whose M2 stubs the post-route repair had to route again.
+
+Each of the 3,337 work regions (4 um square) took 5.1 s of one thread on
+average in the first pass; the 25 regions of the route queue's corner
+under bank v2_odd took 20 to 118 s each, a quarter of the pass. The
+passes after the first reroute every region that holds a violation, so
+with violations in nearly every region the second pass took 58 min.
+
+Global routing had left M5 to M7 under a quarter used:
+
+=====  ==========  ==========  =========
+layer  adjustment  resources   usage
+=====  ==========  ==========  =========
+M2     0.45        536,542     45.6%
+M3     0.30        934,905     36.6%
+M4     0.20        790,571     32.8%
+M5     0.20        871,960     17.8%
+M6     0.20        779,614     21.1%
+M7     0.20        789,748     4.6%
+=====  ==========  ==========  =========
+
+The post-route repair's route ran the router's first three passes in its
+incremental mode, in which nets that keep their wires are not ripped up,
+but every region is still set up and checked: 39, 38 and 27 min. Its
+2,027 M1 spacing violations did not move in those passes. They lay where
+a new or moved cell abutted a routed one and met its via landings on M1,
+which only the fourth pass, free to rip up routed nets, cleared.
+
+2. Changes
+==========
+
+Placement, the clock tree, global routing and the post-route repair
+change as follows (``flow/place.tcl``, ``flow/cts.tcl``,
+``flow/grt.tcl``, ``flow/finish.tcl``).
+
+- Every detailed placement keeps one free site on each side of each cell
+  (``set_placement_padding -global -left 1 -right 1``), for pin access on
+  M2. Utilization stays at 42% of the core after placement.
+- Global routing reserves more of M2, M3 and M4 for the detailed router
+  (adjustments 0.60, 0.45 and 0.30, and 0.15 on M5 to M7).
+- The tree builder's register clusters span at most 25 um (50 before),
+  since one staging leaf of channel 1 held two groups of registers 45 um
+  apart.
+- The balance of gated and ungated branches at their roots gives way to a
+  balance of the whole tree (section 3).
+- After the last global route, the nets still over the slew target are
+  repaired once more and routed again incrementally. Nine pins had ended
+  over 150 ps there (``wire18872/A`` 180 ps) and stayed so to sign-off.
+- The post-route repair estimates placement parasitics before it reads
+  the SPEF of the routed tile, so that the nets that it changes or adds
+  carry wire (EST-0027 before). Its slew target is 120 ps, its hold repair
+  keeps 3 ps in hand, and its new and resized cells keep one free site on
+  each side against their routed neighbours.
+
+3. Balance of the clock tree
+============================
+
+After the tree builder, the macros' feed and the long-wire repair, the
+register clock pins arrived from 414.0 to 579.4 ps at SS on placement
+parasitics (mean 504.6 ps). The latest were the congestion broadcast
+registers in the far corner of the L, reached through six long-wire
+repeaters, and the earliest were registers hung directly on the upper
+levels of the ungated tree (``u_route.s3_minimal_base``, 419.8 ps), which
+capture the local table's read. ``scripts/explore/leaf_arrivals.tcl`` gave
+the same spread after routing on the final layout of c196972 (leaf means
+424.6 to 545.0 ps).
+
+``flow/cts.tcl`` now balances the whole tree from the top down. Each node
+(a clock buffer or gate) whose registers all arrive more than 12 ps before
+the target gets BUFx12 stages in front of it, as many as bring its mean to
+the target with its latest register at most 25 ps past it; a node that
+holds both early and late registers is split into its children, and early
+registers hung on a mixed net get a buffer of their own first. The target
+is 25 ps before the latest register, and each macro aims 35 ps before the
+target. Four rounds on placement parasitics, in the run below (padded
+placement, 6 threads):
+
+.. code-block:: text
+
+   clock arrival after the tree: registers 414.0 / 504.6 / 579.4 ps (min / mean / max), macros 375.0 to 437.6 ps
+   balance round 1: target 554.4 ps, 37 nodes delayed by 90 buffers
+   clock arrival after balance round 3: registers 542.7 / 556.3 / 578.2 ps (min / mean / max), macros 508.3 to 528.7 ps
+   balance round 4: target 554.4 ps, 0 nodes delayed by 0 buffers
+
+After the repairs and legalization of the stage, the leaf means lie
+between 530 and 579 ps (mean 554.3 ps), and the 984 port registers within
+-15.3 and +21.0 ps of their mean (``scripts/explore/port_registers.tcl``),
+against the 50 ps limit. The balance added 190 clock buffers and
+52 ps of mean insertion delay.
+
+The clock tree stage ended as follows:
+
+======================  =================  =================
+figure                  c196972            this run
+======================  =================  =================
+setup WNS (ps)          -27.19             -18.98
+setup TNS (ps)          -620.8             -222.9
+hold WNS (ps)           -5.52              -2.75
+hold buffers            3,131              4,176
+cell area (um2)         23,178             23,333
+======================  =================  =================
+
+The hold buffers rose by a third, mostly because the macros now stand
+about 35 ps before the registers instead of 60 to 125 ps, which leaves
+their write inputs less hold margin.
