@@ -55,6 +55,9 @@ same, sign-off run (c196972)              sign-off      -15.04    -46.3       -0
 ECO trial, slew margin 15% (0221fe0)      global route  -48.43    -           -4.89      -         -    23,727       55,752  eco-trial
 ECO trial, slew to limit (7ad3193)        global route  -17.03    -           -4.58      -         -    23,590       55,752  eco-trial
 ECO trial, hold margin 5 ps (08cd8fb)     global route  -17.03    -           -0.44      -         -    23,745       55,752  eco-trial
+pads, balanced tree, M2-M4 reserve        placement     -15.59    -45.47      -          -         -    22,169       55,752  route-time
+same, clock tree (0980e65)                clock tree    -18.98    -222.91     -2.75      -         -    23,333       55,752  route-time
+same, global route                        global route  -45.67    -321.51     -11.89     0         -    23,674       55,752  route-time
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

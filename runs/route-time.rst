@@ -148,3 +148,37 @@ cell area (um2)         23,178             23,333
 The hold buffers rose by a third, mostly because the macros now stand
 about 35 ps before the registers instead of 60 to 125 ps, which leaves
 their write inputs less hold margin.
+
+4. Placement and global route
+=============================
+
+The run rebuilt placement, the clock tree and global routing of commit
+0980e65 in a fresh build folder, from the synthesis, floorplan and grid of
+c196972 (their input digests are unchanged), with ``make place`` at 8
+threads, ``make cts`` at 6 and ``make grt`` at 14. Pin access of the
+padded placement took 7 s in the router (5 min before).
+
+The first global route ended with no overflow and a lower share on M2
+and M3 (demand against the derated resources):
+
+=====  ============  =============
+layer  c196972       this run
+=====  ============  =============
+M2     244,386       186,601
+M3     342,254       283,891
+M4     259,632       283,755
+M5     155,460       237,121
+M6     164,610       206,232
+M7     36,227        54,623
+=====  ============  =============
+
+The total global wire grew from 817 to 855 mm. After its two rounds of
+repair and the new slew pass (289 buffers on 161 nets), the stage ended at
+-45.67 ps of setup and -11.89 ps of hold at SS and FF on global-route
+parasitics, worse than c196972 (-22.53 and -2.82 ps). The slew pass
+added repeaters to the route unit's paths (``u_route.s2_view_vc`` to
+``s3_candidate_base``, the local table to ``s3_minimal_base``) with no
+setup repair after it, and the hold misses are scan inputs of
+``u_route.pending_count`` between leaves 54 ps apart at FF. The balance
+holds on global-route parasitics: leaf means 550 to 606 ps at SS (mean
+570.8 ps) and 320 to 375 ps at FF (mean 341.6 ps).

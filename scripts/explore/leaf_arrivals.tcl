@@ -2,22 +2,29 @@
 # leaf_arrivals.tcl : clock arrival and spread of every leaf net
 # ==========================================================================
 
-# An exploration, not a check. Reads a database with SPEF (SPEF=...) or with
-# placement parasitics, at SS, and prints for each clock net that drives
+# An exploration, not a check. Reads a database with SPEF (SPEF=...), with
+# global-route parasitics (GRT=1) or with placement parasitics, at SS or at
+# the corner named by CORNER (slow, fast, typical), and prints for each clock net that drives
 # register clock pins its driver, sink count, mean, earliest and latest
 # arrival, the span of its sinks and whether a clock gate lies above it; then
 # the leaves sorted by mean arrival, the latest and earliest first.
 #
-# Usage: DB=final.odb [SPEF=ipu_ss.spef] openroad -exit -no_init scripts/explore/leaf_arrivals.tcl
+# Usage: DB=final.odb [SPEF=ipu_ss.spef | GRT=1] [CORNER=fast] openroad -exit -no_init scripts/explore/leaf_arrivals.tcl
 
 source flow/common.tcl
 read_db $::env(DB)
-read_libs {slow}
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+read_libs [list $corner]
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 source $rc_script
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
+} elseif {[info exists ::env(GRT)]} {
+  estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
