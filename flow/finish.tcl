@@ -68,8 +68,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-global_route -start_incremental
-
 # Slew first (both modes), then hold in the functional mode with 5 ps more
 # at the macro inputs as in the earlier stages, then setup, which keeps the
 # hold slack that it finds. The slew target here is 120 ps, below the 150 ps
@@ -260,7 +258,11 @@ puts "repair: $new_cells new, $changed_cells resized or moved, $removed_cells re
   [dict size $touched] nets to route again ($marker_nets from violations, $stub_nets with stubs in a pin),\
   $destroyed wires removed"
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/finish_congestion.rpt
+# Guides come from a full global route after the repair. Incremental global
+# routing, started ahead of the repair, stopped its setup pass on a net
+# whose routing it could not follow (GRT-0703, build of 0980e65). Nets that
+# keep their wires are left alone by the router's first passes.
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/finish_congestion.rpt
 
 # --------------------------------------------------------------------------
 # Detailed routing of the touched nets

@@ -182,3 +182,60 @@ setup repair after it, and the hold misses are scan inputs of
 ``u_route.pending_count`` between leaves 54 ps apart at FF. The balance
 holds on global-route parasitics: leaf means 550 to 606 ps at SS (mean
 570.8 ps) and 320 to 375 ps at FF (mean 341.6 ps).
+
+5. Detailed route
+=================
+
+``make route`` at 14 threads (inside ``scripts/signoff.sh``) routed the
+tile in 1 h 42 min with no violation left, against 2 h 23 min for
+c196972:
+
+============  ===================  ===================
+pass          c196972              this run
+============  ===================  ===================
+0             17,089 in 35.6 min   15,178 in 28.3 min
+1             1,872 in 57.8 min    1,211 in 45.6 min
+2             992 in 29.3 min      445 in 20.1 min
+3             11 in 12.7 min       2 in 7.8 min
+last          0                    0 (pass 4)
+CPU time      27.7 h               19.8 h
+peak memory   33.0 GB              33.9 GB
+wire, vias    702.1 mm, 764,973    731.6 mm, 755,998
+============  ===================  ===================
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15178.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4  ...
+   Recheck              6      0   2598      0   1771      0    841
+   Short                0      1    751     17    159     28    355
+   eolKeepOut           0      0   3591      0    318      0    696
+   [INFO DRT-0267] cpu time = 19:49:09, elapsed time = 01:41:59, memory = 28150.78 (MB), peak = 33874.95 (MB)
+
+Wire moved up: M2 carries 106.9 mm (136.6 mm before), M5 to M7 279.1 mm
+(195.2 mm). The first pass still leaves 15,178 violations, and the regions
+left for a recheck on M2 and M3 did not fall, so the passes after it still
+visit most regions. The gain is a quarter of the time, not the half that
+the target of a 5 h ``make signoff`` needs.
+
+On the extracted parasitics of the routed base, setup is -39.11 ps
+(TNS -187.0 ps, 14 endpoints, ``u_route.s3_candidate_base``) and hold
+-10.16 ps (403 endpoints, scan inputs of ``u_route.pending_count``),
+against -23.51 and -8.11 ps for c196972.
+
+6. Post-route repair
+====================
+
+The first call of the post-route repair on this route stopped in its setup
+pass, after its slew pass (12 buffers at the 120 ps target, 403 buffers at
+97.5 ps for c196972) and its hold pass (401 buffers):
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: finish.tcl, 96 GRT-0703
+
+The repair ran inside an incremental global route, started ahead of it so
+that the router would know the nets to route again. The stage now repairs
+first and makes the guides with a full global route after legalization;
+the router's first passes leave every net that keeps its wires as it is.
