@@ -76,11 +76,16 @@ project's own scripts.
      - medium
      - The base is repaired with 5 ps of extra hold margin at the macro
        inputs (10 ps hold uncertainty on their clock pins during repair)
-       and to about 100 ps on every data net (slew margin of 35%). The
-       shift paths get no extra margin, because the repair cannot single
-       out the SI pins.
+       and, up to global routing, to about 100 ps on every data net (slew
+       margin of 35%). The post-route repair aims at 120 ps and keeps
+       3 ps of hold margin, so that it changes few routed nets. The shift
+       paths get no extra margin, because the repair cannot single out
+       the SI pins.
      - ``scripts/eco_budget.tcl`` counts the endpoints and nets that the ECO
-       targets would touch. Open until the base is routed and extracted.
+       targets would touch on every final layout; the ECO stage was tried
+       up to its global route on the final layout of c196972 (run
+       eco-trial: 3.13% of the instances changed). Open until the ECO is
+       routed and signed off.
    * - R8
      - A head read and a configuration write meet on one table in one cycle
        under the fallback that reads the tables in cycle 0.

@@ -58,6 +58,7 @@ ECO trial, hold margin 5 ps (08cd8fb)     global route  -17.03    -           -0
 pads, balanced tree, M2-M4 reserve        placement     -15.59    -45.47      -          -         -    22,169       55,752  route-time
 same, clock tree (0980e65)                clock tree    -18.98    -222.91     -2.75      -         -    23,333       55,752  route-time
 same, global route                        global route  -45.67    -321.51     -11.89     0         -    23,674       55,752  route-time
+same, detailed route, extracted           detailed      -39.11    -187.0      -10.16     -         0    23,674       55,752  route-time
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

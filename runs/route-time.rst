@@ -239,3 +239,54 @@ The repair ran inside an incremental global route, started ahead of it so
 that the router would know the nets to route again. The stage now repairs
 first and makes the guides with a full global route after legalization;
 the router's first passes leave every net that keeps its wires as it is.
+
+The second call (``flow/finish.tcl`` of fda3755) repaired setup to
++3.37 ps on its own estimate (29 resized, 4 buffers removed), with 413
+new cells, 22 resized or moved and 4 removed, 1,278 nets to route again
+(386 of them for stubs in a pin). Its route's first pass took 36.7 min and
+left 5,350 violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5350.
+   Viol/Layer          M1     M2     V2     M3     V3     M4  ...
+   Metal Spacing     2011   1679      0     63      0      6
+   Short                4    269     12    241      3     77
+   [INFO DRT-0267] cpu time = 07:23:04, elapsed time = 00:36:39, peak = 35195.30 (MB)
+
+The padding of the new cells did not lower the M1 spacing violations:
+2,011 here with 413 padded new cells, 2,027 for c196972 with 884 new cells
+abutting routed ones. Their count does not follow the new cells, so the
+cause lies in how the routed base is read back into the router rather than
+in the legalization of the repair; the violations' places have not been
+read yet, because the router writes its report only at its end. The call
+was still in its second pass when this record was written, and the final
+layout, its views and the sign-off run of this build do not exist yet.
+
+7. Result and what is open
+==========================
+
+=====================================  =============  ==============
+figure                                 c196972        0980e65 build
+=====================================  =============  ==============
+detailed route, 14 threads             2 h 23 min     1 h 42 min
+post-route repair's route, first pass  39.5 min       36.7 min
+post-route repair's route, all         2 h 14 min     not finished
+register clock spread at SS (GRT)      -              550 to 606 ps
+port registers from their mean (CTS)   -              -15.3 to +21.0
+setup / hold, routed base (ps)         -23.51 / -8.11  -39.11 / -10.16
+=====================================  =============  ==============
+
+Detailed routing is a quarter faster, but the target of one
+``make signoff`` from an empty folder within 5 h is not met. In this run
+placement took 24 min, the clock tree 17 min, global routing 49 min and
+detailed routing 1 h 42 min (synthesis, floorplan and grid were reused and
+not timed), and the post-route repair's route visits every region of the
+tile in each of its first passes (37 min a pass) whatever the size of the
+change. The next
+steps are to find the M1 spacing violations that the read-back routed base
+shows (``-drc_report_iter_step 1`` on the repair's route), to end the
+global-route stage with a setup and hold repair after its slew pass, and
+to take the 576 eight-register row gates of the route queue off the tree
+builder, which gave each two BUFx12 levels in the corner where the router
+spends most.

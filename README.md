@@ -19,6 +19,13 @@ at SS (limit 50 ps), and eleven clock pins on two leaf nets exceed the 60 ps clo
 checks, only the clock slew fails (93.1 ps at SS, limit 80 ps). The static drop (1.69% VDD, 1.65% VSS) and the
 hold-buffer area (4.14%) now pass. The picture shows this final layout (`make picture`).
 
+Since then the flow balances the whole clock tree, pads placement for pin access, reserves more of M2 to M4 in
+global routing and gives the post-route repair wire parasitics for the nets that it changes (commits 0980e65 and
+fda3755, runs/route-time.rst). On that build the port registers lie within -15.3 and +21.0 ps of their mean after the
+tree, the leaves within 56 ps at SS after global routing, and detailed routing took 1 h 42 min instead of 2 h 23 min
+with no violation left. Its post-route repair had not finished its route when this was written, so its final layout
+has no sign-off run yet, and every figure below is still that of c196972.
+
 ## Targets and results
 
 The table gives each target of the specification against the figure measured so far, with the run and commit behind
@@ -57,7 +64,7 @@ From the sign-off run of runs/signoff-vc-copies.rst (extracted parasitics, 5% de
 
 Closed: the specification, the review table, both Murphi models, the full RTL, the testbench with its reference model,
 coverage (in CI) and mutants, constraints by mode, RTL freeze and the outline, the clock tree with the macros on
-clock buffers of their own and the ungated branch balanced, global routing with no overflow, detailed routing and the
+clock buffers of their own and the whole tree balanced, global routing with no overflow, detailed routing and the
 post-route repair with no violation, GDS and views, and the scripts for the own sign-off checks and `make signoff`,
 each seen to fail on planted faults. On the final layout the sign-off command passes gatesim, equivalence, RTL,
 crossings, power, IR drop, DRC, LVS, corners, parasitics, SDC, exceptions, routing, grid, macros, structure and the
@@ -85,7 +92,10 @@ to global route had run there in an earlier call or been copied from a folder th
 input digests, and detailed routing, the repair, GDS, views, the sign-off run and the own checks ran in one call
 (5 h 48 min at 14 threads). The post-route repair routes again every net with an M2 stub inside a pin of its own net,
 since such stubs stopped its earlier routes (DRT-1231); with that rule its route ended clean. The repair margin of
-finding R7 is applied at the macro inputs, not on the shift paths, since the repair cannot target those alone. The
+finding R7 is applied at the macro inputs, not on the shift paths, since the repair cannot target those alone. On the
+build of fda3755, the routed base misses setup by 39.1 ps and hold by 10.2 ps before the post-route repair, whose route
+keeps about 2,000 M1 spacing violations through its first passes whatever the number of new cells; their cause is
+not yet found (runs/route-time.rst, section 6). The
 tile is one flat level, so flat timing across a hierarchy does not apply. The known weaknesses are listed in the
 review table (doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route
 under the deadlock-free VC rule.
@@ -131,7 +141,8 @@ the same own checks on the ECO's final layout, with its changed-cell share (`scr
 macros' places against the base (`scripts/macro_places.tcl`). The tile is one flat level, so flat timing across a hierarchy does not apply. It prints one line per
 check and fails unless every check passes. From an empty build folder it takes about seven hours on this machine,
 most of it in detailed routing and in the post-route repair's routing (2 h 23 min and 2 h 14 min at 14 threads in
-runs/route-vc-copies.rst), and the sign-off run about 20 minutes more; a stopped build resumes at the first stage whose inputs changed.
+runs/route-vc-copies.rst; detailed routing 1 h 42 min on the build of runs/route-time.rst), and the sign-off run
+about 20 minutes more; a stopped build resumes at the first stage whose inputs changed.
 
 Stages, each a target with its checkpoint in `build/ipu/` and redone when the content of its inputs changes: `make
 synth`, `floorplan`, `pdn`, `place`, `cts` (clock tree and repair), `grt` (global routing and repair), `route`
