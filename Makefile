@@ -81,7 +81,7 @@ $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 CTS_SCRIPTS   := flow/cts.tcl
 GRT_SCRIPTS   := flow/grt.tcl
 ROUTE_SCRIPTS := flow/route.tcl
-FINISH_SCRIPTS := flow/finish.tcl flow/extract.tcl
+FINISH_SCRIPTS := flow/clock_repair.tcl flow/finish.tcl flow/extract.tcl
 
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_grt.odb
@@ -111,7 +111,8 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(BUILD)/logs/route.log flow/route.tcl
 
 # Repair on the routed tile: parasitics of the routed base in a session of
-# their own, then repair, routing of the touched nets and fill
+# their own, the clock nets over the clock slew target, parasitics again,
+# then repair, routing of the touched nets and fill
 $(BUILD)/finish.stamp: $(BUILD)/5_route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/5_route.odb $(FINISH_SCRIPTS) $(SETTINGS) $(CONSTRAINTS) -- "$$(openroad -version)"
 
@@ -119,6 +120,10 @@ $(BUILD)/final.odb $(BUILD)/final.def &: $(BUILD)/finish.stamp
 	@mkdir -p $(BUILD)/logs
 	EXTRACT_DB=$(BUILD)/5_route.odb EXTRACT_SPEF=$(BUILD)/5_route.spef \
 	  $(OPENROAD) -log $(BUILD)/logs/extract_route.log flow/extract.tcl
+	CLOCK_REPAIR_DB=$(BUILD)/5_route.odb CLOCK_REPAIR_SPEF=$(BUILD)/5_route.spef CLOCK_REPAIR_OUT=$(BUILD)/5_clock.odb \
+	  $(OPENROAD) -log $(BUILD)/logs/clock_repair.log flow/clock_repair.tcl
+	EXTRACT_DB=$(BUILD)/5_clock.odb EXTRACT_SPEF=$(BUILD)/5_clock.spef \
+	  $(OPENROAD) -log $(BUILD)/logs/extract_clock.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/logs/finish.log flow/finish.tcl
 
 # Flow timing of the final layout, one session a mode

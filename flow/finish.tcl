@@ -8,7 +8,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_clock.odb
 
 read_libs {slow fast}
 set ::clock_tree_built 1
@@ -38,7 +38,7 @@ file mkdir $build_dir/reports
 # every routed net.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $build_dir/5_clock.spef
 }
 
 puts "=== routed base, extracted parasitics"
@@ -207,7 +207,7 @@ dict for {name nets} $nets_before {
 
 # The nets named in the router's last violations are routed again as well
 set marker_nets 0
-set report [open $build_dir/reports/route_drc.rpt]
+set report [open $build_dir/reports/clock_repair_drc.rpt]
 foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
   # The report escapes brackets as the database does; try it bare as well
   set found [$block findNet $name]
