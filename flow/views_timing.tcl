@@ -10,6 +10,12 @@ if {[info exists ::env(VIEW_CORNER)] == [info exists ::env(VIEW_MODE)]} {
 
 set views_dir $build_dir/views
 
+# Constraints of the revision, read after the tile's own
+set revision_sdc {}
+if {[info exists ::env(REVISION_SDC)]} {
+  set revision_sdc $::env(REVISION_SDC)
+}
+
 read_db $build_dir/final.odb
 
 # --------------------------------------------------------------------------
@@ -27,6 +33,9 @@ if {[info exists ::env(VIEW_CORNER)]} {
 
   set ::clock_tree_built 1
   read_sdc constraints/views.sdc
+  foreach sdc $revision_sdc {
+    read_sdc $sdc
+  }
 
   write_timing_model -library_name ${design_name}_$suffix -cell_name $design_name \
     $views_dir/${design_name}_$suffix.lib
@@ -47,6 +56,9 @@ if {[info exists ::env(VIEW_MODE)]} {
 
   set ::clock_tree_built 1
   read_sdc constraints/$mode.sdc
+  foreach sdc $revision_sdc {
+    read_sdc $sdc
+  }
 
   write_sdc -no_timestamp $views_dir/${design_name}_$mode.sdc
 }
