@@ -17,7 +17,7 @@ view_files      = $(1)/views/$(DESIGN).lef $(1)/views/$(DESIGN).v $(1)/views/$(D
                   $(VIEW_CORNERS:%=$(1)/views/$(DESIGN)_%.lib) \
                   $(VIEW_MODES:%=$(1)/views/$(DESIGN)_%.sdc)
 
-.PHONY: gds views eco-views
+.PHONY: gds views eco-views handoff
 
 gds: $(BUILD)/final.gds
 
@@ -117,3 +117,14 @@ endef
 # revision's views carry its own hold uncertainty and slew limit.
 $(eval $(call revision_views,$(BUILD)))
 $(eval $(call revision_views,$(ECO_BUILD),eco/margins.sdc))
+
+# ==========================================================================
+# Hand-off
+# ==========================================================================
+
+HANDOFF_DIR := build/handoff
+
+# Each revision's GDS and views with their manifest, in a folder of its name
+handoff: $(BUILD)/final.gds $(call view_files,$(BUILD)) $(ECO_BUILD)/final.gds $(call view_files,$(ECO_BUILD))
+	scripts/handoff.sh $(DESIGN) $(BUILD) $(HANDOFF_DIR)/$(notdir $(BUILD)) "$(VIEW_CORNERS)" "$(VIEW_MODES)"
+	scripts/handoff.sh $(DESIGN) $(ECO_BUILD) $(HANDOFF_DIR)/$(notdir $(ECO_BUILD)) "$(VIEW_CORNERS)" "$(VIEW_MODES)"
