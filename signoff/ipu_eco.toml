@@ -53,6 +53,15 @@ what   = "unread_input"
 names  = ["lk_sb[4]", "lk_sb[5]", "lk_sb[6]", "lk_sb[7]", "lk_sb[8]", "lk_sb[9]", "lk_sb[10]", "lk_sb[11]", "lk_sb[12]", "lk_sb[13]", "lk_sb[14]", "lk_sb[15]"]
 reason = "sideband bits 15 to 4 are reserved and ignored on lk_sb (interface specification, section 3.2)"
 
+# Committed abstract and timing models, equal to the built ones
+[[rebuilt]]
+committed = "views/ipu_eco/*.lef"
+built     = "build/ipu_eco/views/*.lef"
+
+[[rebuilt]]
+committed = "views/ipu_eco/*.lib"
+built     = "build/ipu_eco/views/*.lib"
+
 # Frozen since the base's final layout. Cells may be added, resized and
 # moved, so placement is not held, and scripts/macro_places.tcl holds the
 # macros in place. The repair's buffers and sizes are changes that logic
