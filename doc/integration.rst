@@ -95,7 +95,10 @@ Inputs are budgeted with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a
 =================
 
 ``make views`` writes the views below into ``build/ipu/views/`` from the
-final database, and ``make gds`` writes ``build/ipu/final.gds``.
+final database, and ``make gds`` writes ``build/ipu/final.gds``. The ECO
+revision has the same views under the same names in
+``build/ipu_eco/views/`` (``make eco-views``), and its GDS in
+``build/ipu_eco/final.gds``.
 
 ==========================  ================================================
 file                        contents
@@ -114,7 +117,24 @@ because a session with several corners gives every model the slow
 clock-to-output. The models are written from constraints without a
 driving cell on the clock port, which would otherwise be counted into every
 arc. They carry no uncertainty or derate, so the top applies its own once.
+The ECO revision's models and mode constraints are written with its hold
+uncertainty of 10 ps and data transition limit of 100 ps read after the
+tile's constraints. Only its SDC files show them, because a timing model
+holds neither.
 The kit's extraction rules hold one corner, so the three SPEF files are
 equal. Every figure that rests on the macros' typical-only views is an
 estimate. The GDS holds the standard cells as instances, and the three
 macros as black boxes, since the platform has no layout for them.
+
+``make handoff`` collects the GDS (as ``ipu.gds``) and the views of each
+revision into ``build/handoff/ipu/`` and ``build/handoff/ipu_eco/``. Each
+folder gets ``manifest.txt``, with a line per file that gives its name,
+size in bytes, SHA-256 and the commit of the checkout. The commit ends in
+``-dirty`` when the checkout held uncommitted changes. The collection stops
+with an error, and leaves no folder, when any view is missing or empty.
+
+Every sign-off run checks that the LEF abstract and the three timing
+models of each revision, committed under ``views/ipu/`` and
+``views/ipu_eco/``, equal the built files. Their first line says that they
+are generated. After a new final layout, ``make views-commit`` copies the
+built files there.

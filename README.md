@@ -81,6 +81,8 @@ Open:
 - one `make signoff` from an empty build folder within 5 h: not run. The stages up to detailed routing come from the
   build of 0980e65 (runs/route-time.rst sections 3 to 5: place 24 min, clock tree 17 min, global routing 49 min,
   detailed routing 1 h 42 min); the post-route repair now takes about 30 min, its route 18 min;
+- the committed LEF and Liberty of both revisions under `views/`: none yet, so each sign-off run fails its rebuilt
+  check until both final layouts are rebuilt and `make views-commit` has copied their views;
 - the ECO revision's hold (-5.1 ps at FF on 7 scan inputs) and data slew (41 pins over 100 ps at SS), its hand-off
   manifest and notes, and release 1.0.
 
@@ -153,6 +155,9 @@ synth`, `floorplan`, `pdn`, `place`, `cts` (clock tree and repair), `grt` (globa
 the thread count of OpenROAD (default 4). Other targets: `make model` (the Murphi models and their faulty variants),
 `make four-state` (`FOUR_STATE_NETLIST=FILE` picks a netlist), `make scan-shift` (`SCAN_DB=FILE` picks the database),
 `make signoff-faults` (the own sign-off checks against planted faults), `make eco` (the ECO revision in
-`build/ipu_eco/`: `final.odb`, `final.def`, GDS, SPEF, LEF abstract and netlists, from `build/ipu/final.odb`), `make
+`build/ipu_eco/`: `final.odb`, `final.def`, GDS and the base's set of views with the ECO's margins in
+`build/ipu_eco/views/`, from `build/ipu/final.odb`; `make eco-views` builds the views alone), `make handoff` (both
+revisions' GDS and views with a manifest in `build/handoff/`), `make views-commit` (the built LEF and Liberty of both
+revisions into `views/`, which every sign-off run compares with the build), `make
 eco-trial` (the ECO stage stopped before detailed routing, `before_route.odb`) and `make picture` (a layout picture from the
 final database, the picture above; `PICTURE_DB` picks another database).
