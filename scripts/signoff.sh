@@ -40,20 +40,15 @@ wanted() {
   esac
 }
 
-# Summary rows: check, pending key, result, figure
-rows=()
-failed_keys=()
-failed=0
+# Summary rows: check, pending key, result, figure. Each step writes its
+# rows to a file of its own, so that steps can run side by side, and the
+# summary reads them in the order of the steps.
+row_dir=$(mktemp -d)
+trap 'rm -rf "$row_dir"' EXIT
+current_step=main
 
 record() {
-  local check=$1 key=$2 result=$3 figure=$4
-  rows+=("$(printf '%-20s %-31s %-5s %s' "$check" "$key" "$result" "$figure")")
-  if [ "$result" = FAIL ]; then
-    failed=$((failed + 1))
-    if [ "$key" != - ]; then
-      failed_keys+=("$key")
-    fi
-  fi
+  printf '%s\t%s\t%s\t%s\n' "$1" "$2" "$3" "$4" >> "$row_dir/$current_step"
 }
 
 # True when a sign-off run's last line is the sign-off command's pass
@@ -68,8 +63,8 @@ passed_verdict() {
   esac
 }
 
-# Runs a command into its log and shows the log as it goes. The ECO's
-# steps keep their logs in the ECO's folder.
+# Runs a command into its log. The ECO's steps keep their logs in the
+# ECO's folder.
 log_dir=$logs
 
 run() {
@@ -77,8 +72,7 @@ run() {
   shift
   echo "=== $name: $*"
   mkdir -p "$log_dir"
-  "$@" 2>&1 | tee "$log_dir/$name.log"
-  return "${PIPESTATUS[0]}"
+  "$@" > "$log_dir/$name.log" 2>&1
 }
 
 # The last line of a log that matches, else where the log is
@@ -108,19 +102,19 @@ budget_row() {
 # Build to GDS and views
 # --------------------------------------------------------------------------
 
-if wanted build; then
+step_build() {
   if run build make gds views report THREADS="$threads"; then
     record build - pass "make gds views report"
   else
     record build - FAIL "make gds views report stopped, log in $logs/build.log"
   fi
-fi
+}
 
 # --------------------------------------------------------------------------
 # Sign-off run
 # --------------------------------------------------------------------------
 
-if wanted signoff; then
+step_signoff() {
   run signoff signoff run signoff/ipu.toml -j "$threads" --record
   status=$?
   verdict=$(tail -n 1 "$logs/signoff.log")
@@ -134,33 +128,33 @@ if wanted signoff; then
       echo "sign-off checks not passed: ${open_checks:-none found in $report}"
     fi
   fi
-fi
+}
 
 # --------------------------------------------------------------------------
 # Scan shift and four-state reset on the final netlist
 # --------------------------------------------------------------------------
 
-if wanted scan_shift; then
+step_scan_shift() {
   if SCAN_THREADS=$threads run scan_shift make scan-shift SCAN_DB="$build/final.odb"; then
     record "scan shift" scan_shift pass "$(last_match '^ipu_scan_tb: PASS' "$logs/scan_shift.log")"
   else
     record "scan shift" scan_shift FAIL "$(last_match 'FAIL' "$logs/scan_shift.log")"
   fi
-fi
+}
 
-if wanted reset_four_state; then
+step_reset_four_state() {
   if run reset_four_state make four-state FOUR_STATE_NETLIST="$views/ipu.v"; then
     record "four-state reset" reset_four_state pass "$(last_match '^ipu_xcheck_tb: PASS' "$logs/reset_four_state.log")"
   else
     record "four-state reset" reset_four_state FAIL "$(last_match 'FAIL' "$logs/reset_four_state.log")"
   fi
-fi
+}
 
 # --------------------------------------------------------------------------
 # Cell budget, placed and final
 # --------------------------------------------------------------------------
 
-if wanted cell_budget; then
+step_cell_budget() {
   # Utilization is held to its target on the placed database only
   BUDGET_DB=$build/3_place.odb UTIL_TOLERANCE=1 run cell_budget_placed \
     openroad -exit -no_init -threads "$threads" scripts/cell_budget.tcl
@@ -171,39 +165,39 @@ if wanted cell_budget; then
   budget_row "SLVT share" slvt_share "$logs/cell_budget_final.log" slvt_share
   budget_row "hold buffer area" hold_buffer_area "$logs/cell_budget_final.log" hold_buffer_area
   budget_row "utilization, final" utilization "$logs/cell_budget_final.log" -
-fi
+}
 
 # --------------------------------------------------------------------------
 # Clock slew at every corner and mode
 # --------------------------------------------------------------------------
 
-if wanted clock_slew; then
+step_clock_slew() {
   if CLOCK_DB=$build/final.odb SPEF_SS=$views/ipu_ss.spef SPEF_TT=$views/ipu_tt.spef SPEF_FF=$views/ipu_ff.spef \
      run clock_slew openroad -exit -no_init -threads "$threads" scripts/clock_tree_report.tcl; then
     record "clock slew" clock_slew pass "$(last_match '^clock_tree: pass' "$logs/clock_slew.log" | sed 's/^clock_tree: pass, //')"
   else
     record "clock slew" clock_slew FAIL "$(last_match '^clock_tree: FAIL' "$logs/clock_slew.log" | sed 's/^clock_tree: FAIL //')"
   fi
-fi
+}
 
 # --------------------------------------------------------------------------
 # ECO budget, reported only
 # --------------------------------------------------------------------------
 
-if wanted eco_budget; then
+step_eco_budget() {
   if ECO_DB=$build/final.odb SPEF_SS=$views/ipu_ss.spef SPEF_FF=$views/ipu_ff.spef \
      run eco_budget openroad -exit -no_init -threads "$threads" scripts/eco_budget.tcl; then
     record "ECO budget" eco_budget pass "$(last_match '^eco_budget: .* endpoints and nets to repair' "$logs/eco_budget.log" | sed 's/^eco_budget: //')"
   else
     record "ECO budget" eco_budget FAIL "could not run, log in $logs/eco_budget.log"
   fi
-fi
+}
 
 # --------------------------------------------------------------------------
 # Latency from the sign-off run's bench figures
 # --------------------------------------------------------------------------
 
-if wanted latency; then
+step_latency() {
   latency=$(jq -r '.figures.bench_latency_cycles // empty' "$report" 2> /dev/null)
   worst=$(jq -r '.figures.bench_max_latency_cycles // .figures.bench_latency_cycles // empty' "$report" 2> /dev/null)
   if [ -z "$latency" ] || [ -z "$worst" ]; then
@@ -213,23 +207,23 @@ if wanted latency; then
   else
     record latency ipu:goals:bench_latency_cycles FAIL "$latency cycles, worst run $worst, limit $latency_limit"
   fi
-fi
+}
 
 # --------------------------------------------------------------------------
 # ECO revision: build and sign-off run
 # --------------------------------------------------------------------------
 
-log_dir=$eco_logs
-
-if wanted build_eco; then
+step_build_eco() {
+  log_dir=$eco_logs
   if run build_eco make eco THREADS="$threads"; then
     record "ECO build" - pass "make eco"
   else
     record "ECO build" - FAIL "make eco stopped, log in $eco_logs/build_eco.log"
   fi
-fi
+}
 
-if wanted signoff_eco; then
+step_signoff_eco() {
+  log_dir=$eco_logs
   run signoff_eco signoff run signoff/ipu_eco.toml -j "$threads" --record
   status=$?
   verdict=$(tail -n 1 "$eco_logs/signoff_eco.log")
@@ -243,13 +237,14 @@ if wanted signoff_eco; then
       echo "ECO sign-off checks not passed: ${open_checks:-none found in $eco_report}"
     fi
   fi
-fi
+}
 
 # --------------------------------------------------------------------------
 # ECO revision: changed cells and macros against the base
 # --------------------------------------------------------------------------
 
-if wanted eco_changes; then
+step_eco_changes() {
+  log_dir=$eco_logs
   BASE_DB=$build/final.odb ECO_DB=$eco_build/final.odb run eco_changes \
     openroad -exit -no_init -threads "$threads" scripts/eco_changes.tcl
   line=$(last_match '^eco_changes: (PASS|FAIL)' "$eco_logs/eco_changes.log")
@@ -257,9 +252,10 @@ if wanted eco_changes; then
     "eco_changes: PASS, "*) record "ECO changed cells" eco_changes pass "${line#eco_changes: PASS, }" ;;
     *) record "ECO changed cells" eco_changes FAIL "${line#eco_changes: FAIL, }" ;;
   esac
-fi
+}
 
-if wanted eco_macro_places; then
+step_eco_macro_places() {
+  log_dir=$eco_logs
   BASE_DB=$build/final.odb ECO_DB=$eco_build/final.odb run eco_macro_places \
     openroad -exit -no_init -threads "$threads" scripts/macro_places.tcl
   line=$(last_match '^macro_places: (PASS|FAIL)' "$eco_logs/eco_macro_places.log")
@@ -267,44 +263,48 @@ if wanted eco_macro_places; then
     "macro_places: PASS, "*) record "ECO macro places" eco_macro_places pass "${line#macro_places: PASS, }" ;;
     *) record "ECO macro places" eco_macro_places FAIL "${line#macro_places: FAIL, }" ;;
   esac
-fi
+}
 
 # --------------------------------------------------------------------------
 # ECO revision: scan shift and four-state reset
 # --------------------------------------------------------------------------
 
-if wanted eco_scan_shift; then
+step_eco_scan_shift() {
+  log_dir=$eco_logs
   if BUILD_DIR=$eco_build SCAN_DB=$eco_build/final.odb SCAN_THREADS=$threads \
      run eco_scan_shift scripts/scan_shift.sh; then
     record "ECO scan shift" eco_scan_shift pass "$(last_match '^ipu_scan_tb: PASS' "$eco_logs/eco_scan_shift.log")"
   else
     record "ECO scan shift" eco_scan_shift FAIL "$(last_match 'FAIL' "$eco_logs/eco_scan_shift.log")"
   fi
-fi
+}
 
-if wanted eco_reset_four_state; then
+step_eco_reset_four_state() {
+  log_dir=$eco_logs
   if BUILD_DIR=$eco_build run eco_reset_four_state scripts/four_state.sh "$eco_build/views/ipu.v"; then
     record "ECO four-state reset" eco_reset_four_state pass \
       "$(last_match '^ipu_xcheck_tb: PASS' "$eco_logs/eco_reset_four_state.log")"
   else
     record "ECO four-state reset" eco_reset_four_state FAIL "$(last_match 'FAIL' "$eco_logs/eco_reset_four_state.log")"
   fi
-fi
+}
 
 # --------------------------------------------------------------------------
 # ECO revision: cell budget and clock slew
 # --------------------------------------------------------------------------
 
-if wanted eco_cell_budget; then
+step_eco_cell_budget() {
+  log_dir=$eco_logs
   BUILD_DIR=$eco_build BUDGET_DB=$eco_build/final.odb UTIL_TOLERANCE= run eco_cell_budget \
     openroad -exit -no_init -threads "$threads" scripts/cell_budget.tcl
   budget_row "ECO SLVT share" slvt_share "$eco_logs/eco_cell_budget.log" eco_slvt_share
   budget_row "ECO hold buffers" hold_buffer_area "$eco_logs/eco_cell_budget.log" eco_hold_buffer_area
   budget_row "ECO utilization" utilization "$eco_logs/eco_cell_budget.log" -
-fi
+}
 
 # The extraction rules hold one process corner, so one SPEF serves all three
-if wanted eco_clock_slew; then
+step_eco_clock_slew() {
+  log_dir=$eco_logs
   eco_spef=$eco_build/final.spef
   if BUILD_DIR=$eco_build CLOCK_DB=$eco_build/final.odb SPEF_SS=$eco_spef SPEF_TT=$eco_spef SPEF_FF=$eco_spef \
      run eco_clock_slew openroad -exit -no_init -threads "$threads" scripts/clock_tree_report.tcl; then
@@ -314,16 +314,67 @@ if wanted eco_clock_slew; then
     record "ECO clock slew" eco_clock_slew FAIL \
       "$(last_match '^clock_tree: FAIL' "$eco_logs/eco_clock_slew.log" | sed 's/^clock_tree: FAIL //')"
   fi
-fi
+}
 
-log_dir=$logs
+# --------------------------------------------------------------------------
+# Order of the steps
+# --------------------------------------------------------------------------
+
+# Runs the wanted steps among those named side by side, and waits for all
+step_group() {
+  local step
+  local pids=()
+  for step in "$@"; do
+    wanted "$step" || continue
+    (current_step=$step; step_$step) &
+    pids+=($!)
+  done
+  if [ ${#pids[@]} -gt 0 ]; then
+    wait "${pids[@]}"
+  fi
+}
+
+# The own checks of a revision run beside its sign-off run, which takes
+# 16 to 19 min at 14 threads, against 16 to 23 min for the checks one
+# after another (run signoff-pass). The ECO's build waits for the base's
+# sign-off run: the two beside each other ran out of memory (run
+# eco-second).
+step_group build
+step_group signoff scan_shift reset_four_state cell_budget clock_slew eco_budget
+step_group latency
+step_group build_eco
+step_group signoff_eco eco_changes eco_macro_places eco_scan_shift eco_reset_four_state eco_cell_budget eco_clock_slew
 
 # The tile is one flat level, so no path crosses a partition boundary
+current_step=zz_flat
 record "flat timing" - n/a "one flat level, no hierarchy to time across"
 
 # --------------------------------------------------------------------------
 # Summary
 # --------------------------------------------------------------------------
+
+rows=()
+failed_keys=()
+failed=0
+for step in $all_steps zz_flat; do
+  [ -f "$row_dir/$step" ] || continue
+  while IFS=$'\t' read -r check key result figure; do
+    rows+=("$(printf '%-20s %-31s %-5s %s' "$check" "$key" "$result" "$figure")")
+    if [ "$result" = FAIL ]; then
+      failed=$((failed + 1))
+      if [ "$key" != - ]; then
+        failed_keys+=("$key")
+      fi
+    fi
+  done < "$row_dir/$step"
+done
+# A wanted step that wrote no row stopped before its verdict
+for step in $steps; do
+  if [ ! -s "$row_dir/$step" ]; then
+    rows+=("$(printf '%-20s %-31s %-5s %s' "$step" - FAIL "no result from the step")")
+    failed=$((failed + 1))
+  fi
+done
 
 echo
 printf '%-20s %-31s %-5s %s\n' check "pending key" result figure
