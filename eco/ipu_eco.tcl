@@ -21,26 +21,64 @@ if {$stop ni {"" before_route}} {
   error "ipu_eco.tcl: unknown ECO_STOP $stop"
 }
 
+# The repair runs twice. Round 1 starts from the base's final layout and
+# its extracted parasitics, and times the nets that it adds on placement
+# estimates; routed, those read up to 10 ps less hold and up to 13 ps more
+# slew than the estimate (run eco-route: hold -5.1 ps at FF on 7 endpoints
+# that the repair read at +5.0 ps, 41 data pins over 100 ps). Round 2 starts
+# from round 1's routed layout and its own extracted parasitics, and repairs
+# what is left.
+set round 1
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
+  set round $::env(ECO_ROUND)
+}
+if {$round eq "1"} {
+  set input_db   $base_dir/final.odb
+  set spef_slow  $base_dir/views/${design_name}_ss.spef
+  set spef_fast  $base_dir/views/${design_name}_ff.spef
+  set output     $build_dir/round1
+} elseif {$round eq "2"} {
+  set input_db   $build_dir/round1.odb
+  set spef_slow  $build_dir/round1.spef
+  set spef_fast  $build_dir/round1.spef
+  set output     $build_dir/final
+} else {
+  error "ipu_eco.tcl: unknown ECO_ROUND $round"
+}
+
 file mkdir $build_dir/reports
 
 # --------------------------------------------------------------------------
-# Base layout
+# Layout
 # --------------------------------------------------------------------------
 
-read_db $base_dir/final.odb
+read_db $input_db
 set block [ord::get_db_block]
 
+# The change limit counts the base's cells; round 2 reads that count and
+# round 1's changes from round 1's record
 set change_limit_pct 4.0
-set base_cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
-    incr base_cells
+set counts_file $build_dir/round1_changes.txt
+if {$round eq "1"} {
+  set base_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} {
+      incr base_cells
+    }
+  }
+  set earlier_changes 0
+} else {
+  set channel [open $counts_file]
+  lassign [read $channel] base_cells earlier_changes
+  close $channel
+  if {![string is integer -strict $base_cells] || ![string is integer -strict $earlier_changes]} {
+    error "ipu_eco.tcl: no cell counts in $counts_file"
   }
 }
 set change_limit [expr {int($base_cells * $change_limit_pct / 100.0)}]
-puts "eco: base $base_dir/final.odb, $base_cells standard cells without fill, taps and macros,\
-  change limit [format %.0f $change_limit_pct]% ($change_limit cells)"
+puts "eco round $round: layout $input_db, base $base_cells standard cells without fill, taps and macros,\
+  change limit [format %.0f $change_limit_pct]% ($change_limit cells), $earlier_changes changed in round 1"
 
 read_libs {slow fast}
 set ::clock_tree_built 1
@@ -67,8 +105,8 @@ proc both_modes {} {
 # parasitics state, run eco-first).
 remove_fillers
 estimate_parasitics -placement
-read_spef -corner slow $base_dir/views/${design_name}_ss.spef
-read_spef -corner fast $base_dir/views/${design_name}_ff.spef
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
 
 # --------------------------------------------------------------------------
 # Timing summaries
@@ -165,8 +203,8 @@ proc timing_summary {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
 }
 
-puts "=== base layout, extracted parasitics, ECO margins"
-timing_summary base
+puts "=== round $round, layout $input_db, extracted parasitics, ECO margins"
+timing_summary start
 
 # --------------------------------------------------------------------------
 # Repair
@@ -190,8 +228,63 @@ foreach inst [$block getInsts] {
 # Slew in both modes, to the limit itself. A margin of 15% buffered 990
 # nets for 38 over the limit, and on global-route parasitics the new
 # repeaters cost the local table's reads 31 ps of setup (run eco-trial).
-both_modes
-repair_design -slew_margin 0
+#
+# Data pins that the repair leaves over the limit lie on routes that run
+# two to three times their pins' distance, round banks and through crowded
+# regions, which the repair's Steiner estimate does not see: 6 nets with
+# 74 to 136 um of wire for 32 to 61 um between their pins (run eco-route).
+# Each such net gets a repeater halfway between its driver and its loads
+# over the limit, which then hang on the repeater.
+set repeater_cell BUFx6f_ASAP7_75t_L
+set repeaters 0
+
+proc repair_slew {label} {
+  global block eco_slew_limit repeater_cell repeaters
+  both_modes
+  repair_design -slew_margin 0
+
+  set over_pins [dict create]
+  foreach pin [get_pins */*] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $eco_slew_limit} continue
+    if {[llength [get_property $pin clocks]] > 0} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    dict lappend over_pins [get_full_name $net] $pin
+  }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  dict for {net_name pins} $over_pins {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "eco: net $net_name over the slew limit has no cell driver, left as it is"
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set load_x 0.0
+    set load_y 0.0
+    foreach pin $pins {
+      set inst_box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+      set load_x [expr {$load_x + ([$inst_box xMin] + [$inst_box xMax]) / 2.0}]
+      set load_y [expr {$load_y + ([$inst_box yMin] + [$inst_box yMax]) / 2.0}]
+    }
+    set load_x [expr {$load_x / [llength $pins]}]
+    set load_y [expr {$load_y / [llength $pins]}]
+    set location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]]
+    while {[$block findInst eco_repeater_$repeaters] ne "NULL" || [$block findNet eco_repeater_net_$repeaters] ne "NULL"} {
+      incr repeaters
+    }
+    insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $repeater_cell -location $location \
+      -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+    puts [format "eco: repeater eco_repeater_%d at (%.1f, %.1f) for %d pins of %s" $repeaters {*}$location [llength $pins] $net_name]
+    incr repeaters
+  }
+  puts "eco $label: [dict size $over_pins] nets over the slew limit after repair_design got a repeater"
+}
+
+repair_slew "slew before hold"
 
 # Hold in the functional mode. The SI pins keep an unconditional hold check
 # with the enable held at 0, so the shift paths are repaired as well. The
@@ -200,7 +293,10 @@ repair_design -slew_margin 0
 # 4.6 ps) to 1 (run eco-trial).
 functional_mode
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 3
+# Round 2 times all but its own few new nets on their routes, so it keeps
+# 3 ps in hand.
+set hold_margin [expr {$round eq "1" ? 5 : 3}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3
 set_dont_use $delay_cells
 
 # New nets carry no wire parasitics until they are routed, so setup is
@@ -208,6 +304,11 @@ set_dont_use $delay_cells
 # Pin swaps stay off: a swapped pin keeps the cell's master and place, so
 # its nets would keep wires that end on the other pin.
 repair_timing -setup -setup_margin 5 -skip_pin_swap
+
+# Hold buffers load the nets that they tap, and put 3 data pins of round 2
+# at 100.5 to 101.9 ps once routed (run eco-two-rounds), so slew is
+# repaired once more after hold and setup
+repair_slew "slew after hold and setup"
 
 puts "=== after repair, extracted parasitics of the untouched nets"
 timing_summary repair
@@ -285,9 +386,15 @@ dict for {name nets} $nets_before {
 }
 set changed_cells [expr {$new_cells + $resized_cells + $moved_cells}]
 set pin_nets [dict size $touched]
-puts [format "eco: %d new, %d resized, %d moved, %d removed cells; %d changed, %.2f%% of %d base cells (limit %.0f%%)" \
-  $new_cells $resized_cells $moved_cells $removed_cells $changed_cells \
+puts [format "eco round %s: %d new, %d resized, %d moved, %d removed cells; %d changed, %.2f%% of %d base cells (limit %.0f%%)" \
+  $round $new_cells $resized_cells $moved_cells $removed_cells $changed_cells \
   [expr {100.0 * $changed_cells / $base_cells}] $base_cells $change_limit_pct]
+set total_changes [expr {$earlier_changes + $changed_cells}]
+if {$round eq "1"} {
+  set channel [open $counts_file w]
+  puts $channel "$base_cells $changed_cells"
+  close $channel
+}
 
 # --------------------------------------------------------------------------
 # Nets to route again
@@ -477,8 +584,10 @@ if {$stop eq "before_route"} {
   exit 0
 }
 
-if {$changed_cells > $change_limit} {
-  error "eco: $changed_cells changed cells exceed the limit of $change_limit"
+# A cell changed in both rounds counts twice here; the own check of the
+# final layout counts it once against the base
+if {$total_changes > $change_limit} {
+  error "eco: $total_changes changed cells in rounds up to $round exceed the limit of $change_limit"
 }
 
 # --------------------------------------------------------------------------
@@ -486,9 +595,13 @@ if {$changed_cells > $change_limit} {
 # --------------------------------------------------------------------------
 
 set_thread_count $::env(THREADS)
-set drc_report $build_dir/reports/eco_drc.rpt
+set drc_report $build_dir/reports/eco_drc_round$round.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+} else {
+  puts "eco round $round: no net changed, the routed wires stay"
+}
 
 set violations 0
 if {[file exists $drc_report]} {
@@ -534,5 +647,5 @@ foreach net {VDD VSS} {
 }
 
 report_design_area
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
+write_db $output.odb
+write_def $output.def
