@@ -82,13 +82,11 @@ project's own scripts.
        paths get no extra margin, because the repair cannot single out
        the SI pins.
      - ``scripts/eco_budget.tcl`` counts the endpoints and nets that the ECO
-       targets would touch on every final layout; the ECO stage was tried
-       up to its global route on the final layout of c196972 (run
-       eco-trial: 3.13% of the instances changed), and its repair ran on
-       the final layout of a20d267 (run eco-second: 2.45% of 75,087
-       instances changed, 8 data pins left over 100 ps on its estimate)
-       before its router was stopped for want of memory. Open until the
-       ECO is routed and signed off.
+       targets would touch on every final layout (410, 0.5% of the
+       instances, on the layout of run clock-repair). The ECO stage, in
+       two repair rounds, changed 1,872 cells (2.49%) on that layout (run
+       eco-two-rounds), within the 4% and with hold buffers at 6.28% of
+       the cell area. ECO_R7_RESULT
    * - R8
      - A head read and a configuration write meet on one table in one cycle
        under the fallback that reads the tables in cycle 0.

@@ -18,7 +18,35 @@ crossbar ports, the clock, the reset and scan. The congestion broadcast
 enters on the west edge. No other edge has pins.
 
 Routing inside the tile uses M1 to M7. M8 and M9 carry power only, and the
-top level may route its own power over the tile on them.
+top level may route its own power over the tile on them. The notch
+(x from 169.128 um, y from 93.96 um, to the box's corner) holds no cell,
+wire or obstruction of the tile, and the LEF abstract leaves it open on
+every layer.
+
+The pin map below gives each port's edge, layers and span, from the LEF
+abstract of the final layout. Neighbouring bits alternate between the two
+layers named, and every pin centre lies on a track of its layer. The
+supply pins are the tile's vertical M9 straps, 1.6 um wide at a pitch of
+21.6 um for each net, which the top level's grid must reach.
+
+==================================  ============  ==========  ==========================
+ports                               edge          layers      span (um)
+==================================  ============  ==========  ==========================
+``cg_data``, ``cg_slot``,           west          M4, M6      y 2.36 to 185.55
+``cg_valid``
+``lk_flit``, ``lk_sb``,             notch west    M4, M6      x 168.88, y 95.15 to 186.73
+``lk_valid``
+``lk_credit``                       notch south   M5, M7      y 93.71, x 170.65 to 173.65
+``scan_in``, ``scan_out``           south         M5, M7      x 69.71 to 83.86
+``scan_en``                         south         M5          x 84.78
+``rst_n``                           south         M5          x 86.75
+``clk``                             south         M5          x 89.24
+``xb_grant``                        south         M5, M7      x 91.50 to 93.01
+``xb_flit``, ``xb_sb``,             south         M5, M7      x 133.74 to 280.67
+``xb_valid``, ``xb_req``,
+``xb_req_route``, ``xb_req_tail``
+``VDD``, ``VSS``                    over the L    M9          13 vertical straps each
+==================================  ============  ==========  ==========================
 
 2. Clock and reset
 ==================
@@ -27,6 +55,20 @@ top level may route its own power over the tile on them.
 shift. Port timing is budgeted against the mean clock arrival at the tile's
 registers, so the top-level clock tree must deliver ``clk`` to the tile's
 pin with the insertion delay that the tile's timing model states.
+
+The table gives the clock insertion delay from ``clk`` to the tile's
+register and SRAM clock pins on the final layouts, with extracted
+parasitics and without derates, as measured by the project's clock tree
+report. The ECO revision keeps the base's tree, so its figures differ
+only by the loading of its added cells.
+
+==========  ================================  ================================
+corner      base, min / mean / max (ps)       ECO, min / mean / max (ps)
+==========  ================================  ================================
+SS          501.7 / 542.9 / 569.6             ECO_SS
+TT          375.7 / 404.5 / 428.3             ECO_TT
+FF          302.9 / 326.0 / 349.5             ECO_FF
+==========  ================================  ================================
 
 The reset is synchronous and active low. It must be 0 for at least four
 cycles. The tile's reset must also reset the link layer's credit counters,
@@ -138,3 +180,50 @@ models of each revision, committed under ``views/ipu/`` and
 ``views/ipu_eco/``, equal the built files. Their first line says that they
 are generated. After a new final layout, ``make views-commit`` copies the
 built files there.
+
+7. Revisions
+============
+
+Two revisions are handed off. The base revision ``ipu`` is timed with
+5 ps of hold uncertainty and a data transition limit of 150 ps. The ECO
+revision ``ipu_eco`` meets 10 ps of hold uncertainty and 100 ps of data
+transition, for the top level's jitter figures and the next stepping's
+aging rule. It is the base's final layout with hold and slew buffers
+added and a few cells resized. Its clock tree, SRAM places, pins and
+outline are those of the base, so both revisions share one LEF abstract,
+one pin map and one floorplan at the top. Their timing models differ in
+the delays of the repaired paths.
+
+==================================  ===============  ===============
+figure                              ``ipu``          ``ipu_eco``
+==================================  ===============  ===============
+hold uncertainty                    5 ps             10 ps
+data transition limit               150 ps           100 ps
+clock transition limit              80 ps            80 ps
+standard cells, fill excluded       75,140           REV_CELLS
+power at TT, workload               90.93 mW         REV_POWER
+==================================  ===============  ===============
+
+8. Power and supply
+===================
+
+The tile draws its supply from its M9 straps (section 1). On the workload
+test at TT the base draws 90.93 mW. The ten SRAMs are counted in it at a
+fixed 35 mW (4.0 mW for each bank, 1.5 mW for each table), because their
+views carry no power, so the total is an estimate. With the M9 straps taken as ideal supplies, the static drop
+inside the tile is 1.69% on VDD and 1.66% on VSS at its worst point,
+beside the local table. The top level's own drop, from the bumps to the
+tile's straps, adds to this figure, so the top must keep its share within
+the 2.5% limit less the tile's 1.7%.
+
+9. What was not checked
+=======================
+
+The SRAMs have a typical view only, which the flow and the sign-off run
+use at every corner with a 10% cell derate, so every path through a macro is
+an estimate. The GDS holds the SRAMs as black boxes, so DRC and LVS do
+not see inside them. No antenna rule is checked, since the kit has none.
+The three SPEF files come from one set of extraction rules. Flat timing
+across the top level's tree and the tile's model has not been run. The
+link layer and the allocator are checked only against the testbench's
+models of them.

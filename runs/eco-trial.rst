@@ -268,3 +268,75 @@ stay in ``signoff/pending``. A second round of the stage on its
 own extracted route, or more hold and slew margin for the new nets, is
 the next step; the gate's clock pin needs the base's tree to be mended
 before the tree is frozen.
+
+9. Two rounds on the mended tree
+================================
+
+The stage now runs twice (``make eco``). Round 1 repairs on the base's
+final layout and its extracted parasitics as before, routes and fills;
+its layout is extracted in a session of its own; round 2 then repairs on
+round 1's routed layout and its own parasitics, with 3 ps of hold margin
+in place of 5 ps, and routes what it changed. Data nets that
+``repair_design`` leaves over 100 ps get a repeater halfway between
+driver and loads, since their routes run two to three times their pins'
+distance (6 nets of run eco-route, 74 to 136 um of wire for 32 to 61 um).
+The run (run eco-two-rounds) started from the final layout of run
+clock-repair, whose tree meets 80 ps at every pin, and took 1 h 14 min at
+14 threads for both rounds, the extraction between them, GDS and views,
+with 35.9 GB at most.
+
+.. code-block:: text
+
+   eco round 1: 1836 new, 8 resized, 0 moved, 0 removed cells; 1844 changed, 2.45% of 75140 base cells (limit 4%)
+   eco: 6393 nets to route again (3664 on changed pins, 2593 beside changed cells, 136 with stubs in a pin), 4557 wires removed
+   [INFO DRT-0199]   Number of violations = 10324.   (10 min 51 s)
+   [INFO DRT-0199]   Number of violations = 298.     (11 min 17 s)
+   [INFO DRT-0199]   Number of violations = 105.     (1 min 21 s)
+   [INFO DRT-0199]   Number of violations = 0.
+   eco start: setup at slow     1 endpoints under 0 ps, worst -4.32 ps, -4.3 ps in all
+   eco start: hold at fast     5 endpoints under 10 ps, worst -4.03 ps, -5.5 ps in all
+   eco start: data slew over 100 ps at 41 pins on 14 nets, worst 108.7 ps
+   eco round 2: 27 new, 1 resized, 0 moved, 0 removed cells; 28 changed, 0.04% of 75140 base cells (limit 4%)
+   eco: 225 nets to route again (56 on changed pins, 40 beside changed cells, 129 with stubs in a pin), 198 wires removed
+   [INFO DRT-0199]   Number of violations = 522.     (9 min 16 s)
+   [INFO DRT-0199]   Number of violations = 20.      (10 min 43 s)
+   [INFO DRT-0199]   Number of violations = 0.
+
+The lines headed ``eco start`` are round 1's routed result as round 2
+read it. Round 2 buffered 14 slew nets (12 buffers), added 15 hold
+buffers and upsized one cell for setup; its own estimate after the
+repair left 3 data pins at up to 101.9 ps. Its router, though it routed
+only 225 nets, took two full passes over every region (20 min).
+
+The sign-off run of ``signoff/ipu_eco.toml`` ended ``SIGNOFF FAIL
+ipu_eco`` with 28 checks passed. Slack passed in both modes at both
+corners (setup +3.87 ps at SS, hold +2.97 ps at FF with 10 ps
+uncertainty); its check failed only because ``signoff/pending`` still
+listed the hold miss of run eco-route. Electrical failed on 3 data pins
+over 100 ps at SS, the same 3 that round 2 had read at up to 101.9 ps:
+
+.. code-block:: text
+
+   fail slew/func/SS: 3 pins over; worst wire29440/A 0.1019 ns (at most 0.1), wire27831/A 0.1005 ns (at most 0.1)
+
+Every own check of the ECO passed: changed cells 1,872 (2.49% of 75,140,
+limit 4%), the macros in the base's places, the scan shift through the 8
+chains, the four-state reset, SLVT 2.44% of cells, hold buffers 6.28% of
+cell area (6,689 buffers, 682.5 um2) and clock slew (64.5 ps at SS, 57.1
+at TT, 54.5 at FF).
+
+==========================================  ==============  ==================
+figure, ECO sign-off run                    eco-route       eco-two-rounds
+==========================================  ==============  ==================
+setup, SS                                   +2.69 ps        +3.87 ps
+hold, FF, 10 ps uncertainty                 -5.13 ps (7)    +2.97 ps
+data pins over 100 ps, SS / TT / FF         41 / 2 / 1      3 / 0 / 0
+worst data slew, SS                         112.7 ps        101.9 ps
+worst clock tree pin, SS (own check)        107.4 ps        64.5 ps
+changed cells (own check)                   1,840 (2.45%)   1,872 (2.49%)
+hold buffers, share of cell area            6.23%           6.28%
+==========================================  ==============  ==================
+
+The 3 pins were under 100 ps after round 2's slew repair and went over
+once its hold buffers loaded their nets. The stage therefore repairs
+slew, with the repeaters, once more after hold and setup (section 10).

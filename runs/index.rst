@@ -71,6 +71,9 @@ ECO stage on a20d267, router stopped      ECO           +5.83     -           +5
 no extraction in the stage (39e789e)      final         +0.84     0           +1.38      -         0    23,717       55,752  route-time
 same, sign-off run (SIGNOFF PASS)         sign-off      +0.84     0           +1.375     -         0    23,717       55,752  route-time
 ECO stage on 39e789e, routed              ECO           +2.69     -           -5.13      -         0    -            55,752  eco-trial
+clock stage after the route               final         +0.77     0           +2.12      -         0    23,722       55,742  clock-repair
+same, sign-off run (SIGNOFF PASS)         sign-off      +0.77     0           +2.12      -         0    23,722       55,742  clock-repair
+ECO in two rounds, on clock-repair        ECO           +3.87     -           +2.97      -         0    -            55,742  eco-trial
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

@@ -7,98 +7,89 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 
 ![Routed tile](doc/ipu_layout.png)
 
-The base revision `ipu` gives **SIGNOFF PASS** on the final layout of commit 39e789e (run signoff-pass,
-runs/route-time.rst section 8): 28 checks pass, among them slack (setup +0.84 ps at SS, hold +1.375 ps at FF, both
-modes), the electrical and clock checks (port skew 27.2 ps at SS, register clock pin slew 44.5 ps at TT), DRC, LVS,
-routing and IR drop (1.69%). That run built the post-route repair, GDS, views and the sign-off run in one call of
-`scripts/signoff.sh` on stages up to detailed routing taken from the build of 0980e65 (same input digests), not from
-an empty build folder. Of the project's own checks, the clock slew at every pin of the tree fails (106.9 ps at SS on
-11 inputs of clock buffers and a clock gate, limit 80 ps), and is listed in
-`signoff/pending`; the scan shift, the four-state reset, the SLVT share and the hold-buffer area pass. The ECO
-revision `ipu_eco` is not signed off (below). The picture shows the final layout of 39e789e
-(`make picture`).
+The base revision `ipu` gives **SIGNOFF PASS** on the final layout of run clock-repair (29 checks, among them slack,
+electrical, clocks, DRC, LVS, routing, IR drop and the committed views), and every own check passes on it, the clock
+slew at every pin of the tree included. The ECO revision `ipu_eco` is not signed off: on the base of run clock-repair
+its two repair rounds meet hold with 10 ps of uncertainty and setup, but 3 data pins stay over 100 ps at SS (run
+eco-two-rounds, worst 101.9 ps), and the stage has been changed since (runs/eco-trial.rst section 10). Both runs
+started from the routed database of 39e789e, whose stages up to detailed routing are unchanged, and ran `make finish`,
+`make eco` and `scripts/signoff.sh` at 14 threads; they were not one `make signoff` from an empty build folder, which
+has not been run. The picture shows the base's final layout of run clock-repair (`make picture`).
 
 The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a 281.88 x 187.92 um box (52,970.9 um2,
 notch 112.752 x 93.96 um), 53.3% placed utilization over the L. One RTL change has been made since, with its reason
 from the sign-off run: eight copies of the route unit's VC register (commit a9bf367, doc/plan.rst section 6.1). The
-flow balances the whole clock tree, pads placement for pin access, reserves more of M2 to M4 in global routing, and
-its post-route repair mends setup by threshold swaps before it routes, takes the clock tree's double-spacing rule off
-the routed wires before its route, and routes again only the nets whose pins changed (runs/route-time.rst, sections
-3 to 8). With those, the repair's route takes 18 min instead of 2 h 14 min.
+flow balances the whole clock tree, pads placement for pin access and reserves more of M2 to M4 in global routing.
+After detailed routing, clock nets with a pin over 70 ps at SS get a second driver and a route on M5 to M7
+(runs/clock-repair.rst), and the post-route repair mends setup by threshold swaps before it routes and routes again
+only the nets whose pins changed (runs/route-time.rst, sections 3 to 8).
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured on the final layout of 39e789e
-(run signoff-pass, runs/route-time.rst section 8), with the sign-off command's own figures and the project's own
-checks of the same run. Figures that rest on the SRAM
-macros' typical-only views are estimates.
+The table gives each target of the specification against the figures measured on the final layouts, the base's of
+run clock-repair and the ECO's of run eco-two-rounds, from the sign-off command and the project's own checks of those
+runs. Figures that rest on the SRAM macros' typical-only views are estimates.
 
-| target | limit | measured | run, commit |
+| target | limit | `ipu` (run clock-repair) | `ipu_eco` (run eco-two-rounds) |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +0.84 ps, 0 endpoints missing (functional mode; shift +5.56 ns) | sign-off run signoff-pass, 39e789e |
-| hold at SS and FF, 5 ps | >= 0 | +1.375 ps at FF, both modes (scan input of a route queue register) | sign-off run signoff-pass, 39e789e |
-| max transition, data | 150 ps | 0 pins over; worst 118.6 ps at SS (`_60361_/B`), 105.3 ps at TT, 100.5 ps at FF | sign-off run signoff-pass, 39e789e |
-| clock pin transition | 60 ps at TT (sign-off); 80 ps at SS, TT and FF (own check) | register clock pins 44.5 ps at TT (0 of 11,292 over 60 ps); own check of every tree pin: 11 pins over 80 ps at SS (106.9 ps, inputs of clock buffers and one clock gate), 5 at TT (101.5 ps) and 5 at FF (99.8 ps) | sign-off run and scripts/clock_tree_report.tcl, signoff-pass, 39e789e |
-| port budgets | per interface table; port registers within 50 ps of their mean | constraints pass; port skew 27.2 ps at SS, 25.2 ps at TT, 24.4 ps at FF, 0 of 984 port registers over | sign-off run signoff-pass, 39e789e |
-| SLVT share | <= 32% of cells | 2.48% of cells (1,860 of 75,087) | scripts/cell_budget.tcl, signoff-pass, 39e789e |
-| hold buffers | < 8% of cell area | 4.71% (4,927 buffers, 502.7 um2) | scripts/cell_budget.tcl, signoff-pass, 39e789e |
-| static IR drop | <= 2.5% per rail | VDD 1.69%, VSS 1.66% | sign-off run signoff-pass, 39e789e |
-| power at TT, workload test | reported | 90.92 mW (test=workload, functional mode) | sign-off run signoff-pass, 39e789e |
-| head latency, pins to pins | <= 7 cycles | 7 cycles | signoff bench, test=workload, 39e789e |
-| throughput | >= 99.5% | 100% | signoff bench, test=workload, 39e789e |
-| head decisions | >= 99.5% of cycles | 100% | signoff bench, test=headrate, 39e789e |
-| utilization over the L at freeze | 53% | 53.3% | scripts/check_floorplan.tcl and cell_budget.tcl, runs/place-freeze.rst, 80ce114 |
-| cells | about 50,000 | 55,742 synthesized (NONMIN_CANDIDATES = 2) | sign-off run signoff-pass, 39e789e |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | signoff --only mutants, 2e56a2e |
-| line and branch coverage | 90% | 100%, 100% | signoff --only coverage, 2e56a2e |
-| detailed routing | no violation | 0 on the routed base and 0 after the post-route repair (731.8 mm of wire); the sign-off command's routing, DRC (0 judged markers) and LVS checks pass | sign-off run signoff-pass, 39e789e |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +0.77 ps (func; shift +5.56 ns) | +3.87 ps (func; shift +5.53 ns) |
+| hold at SS and FF, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +2.12 ps at FF | +2.97 ps at FF |
+| max transition, data | 150 ps (base), 100 ps (ECO) | 0 pins over; worst 118.6 ps at SS | 3 pins over at SS (101.9, 100.5 ps), 0 at TT and FF |
+| clock pin transition, registers | 60 ps at TT | 44.4 ps, 0 of 11,292 over | 44.5 ps, 0 of 11,292 over |
+| clock transition, every tree pin (own check) | 80 ps at SS, TT and FF | 64.7 / 57.2 / 54.5 ps | 64.5 / 57.1 / 54.5 ps |
+| port register skew to the mean | 50 ps at SS, TT and FF | 19.4 / 16.4 / 16.4 ps, 0 of 984 over | 17.4 / 15.6 / 15.9 ps, 0 of 984 over |
+| changed cells (own check) | 4% of the base's 75,140 | - | 1,872 (2.49%) |
+| SLVT share (own check) | <= 32% of cells | 2.48% | 2.44% |
+| hold buffers (own check) | < 8% of cell area | 4.76% (4,977 buffers) | 6.28% (6,689 buffers) |
+| static IR drop | <= 2.5% per rail | VDD 1.69%, VSS 1.66% | VDD 1.69%, VSS 1.66% |
+| power at TT, workload test | reported | 90.93 mW | 91.02 mW |
+| head latency, pins to pins | <= 7 cycles | 7 cycles | 7 cycles |
+| throughput, head decisions | >= 99.5% | 100%, 100% | 100%, 100% |
+| scan shift, four-state reset (own checks) | pass | 8 chains, 7,084 cycles; pass | 8 chains, 7,084 cycles; pass |
+| frozen logic, tree, ports, pins, outline, macros | no change | - | 0 changes; 10 macros in place |
+| detailed routing, DRC, LVS | clean | pass; 731.8 mm of wire | pass; 732.1 mm of wire |
+| cells | about 50,000 | 55,742 synthesized, 75,140 final | 77,003 final |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | same bench |
+| line and branch coverage | 90% | 100%, 100% | same bench |
 
-## Worst paths on the final layout
+## Worst paths on the final layouts
 
-From the sign-off run signoff-pass (extracted parasitics, 5% derates, final layout of 39e789e):
+From the sign-off runs (extracted parasitics, 5% derates):
 
-| check | mode, corner | slack | from | to |
-|---|---|---|---|---|
-| setup | func, SS | +0.84 ps | `u_route.u_local_table.local_table.u_macro` (`rd_out[3]`) | `u_route.s3_minimal_base[8]` |
-| setup | shift, SS | +5.56 ns | `xb_grant[3]` (input) | `u_vc_buffer.u_bank_v3_even.u_macro/addr_in[2]` |
-| hold | func, FF | +1.375 ps | `u_vc_buffer.u_route_queue.gen_vc[2].gen_entry[45].route_q[4]` | `gen_entry[95].route_q[6]` (`SI`) |
-| hold | shift, FF | +1.375 ps | the same | the same |
+| revision | check | corner | slack | from | to |
+|---|---|---|---|---|---|
+| `ipu` | setup, func | SS | +0.77 ps | `u_route.u_local_table.local_table.u_macro` (`rd_out[3]`) | `u_route.s3_minimal_base[8]` |
+| `ipu` | hold, both modes | FF | +2.12 ps | `u_vc_buffer.u_route_queue.gen_vc[2].gen_entry[45].route_q[4]` | `gen_entry[95].route_q[6]` (`SI`) |
+| `ipu_eco` | setup, func | SS | +3.87 ps | `u_route.s2_view_vc[14]` | `u_route.s3_minimal_base[4]` |
+| `ipu_eco` | hold, both modes | FF | +2.97 ps | `u_route.u_congestion.column[55].port_entries[1]` | `column[23].port_entries[25]` (`SI`) |
 
 ## What is closed and what is open
 
 Closed: the specification, the review table, both Murphi models, the full RTL, the testbench with its reference model,
 coverage (in CI) and mutants, constraints by mode, RTL freeze and the outline, the clock tree with the macros on
-clock buffers of their own and the whole tree balanced, global routing with no overflow, detailed routing and the
-post-route repair with no violation, GDS and views, and the scripts for the own sign-off checks and `make signoff`,
-each seen to fail on planted faults. On the final layout of 39e789e the sign-off command passes every check (SIGNOFF
-PASS, run signoff-pass), and the own checks pass the scan shift through all eight chains, the four-state reset, SLVT
-share, hold-buffer area, the ECO budget (407 endpoints and nets, 0.5% of the instances) and the latency.
+clock buffers of their own, global routing with no overflow, detailed routing and the post-route repair with no
+violation, GDS and views of both revisions with a hand-off manifest (`make handoff`), and the scripts for the own
+sign-off checks and `make signoff`, each seen to fail on planted faults. The base revision is signed off by the
+sign-off command on the final layout of run clock-repair, and passes every own check.
 
 Open:
-- the own clock slew check: 11 inputs of clock buffers and one clock gate over 80 ps at SS (106.9 ps at the staging
-  gate of channel 2, 101.6 ps at a balance buffer, 81 to 96 ps at ten leaf buffers of the register tree and the
-  staging leaf of channel 1), 5 at TT and 5 at FF; the register and macro clock pins pass;
-- one `make signoff` from an empty build folder within 5 h: not run. The stages up to detailed routing come from the
-  build of 0980e65 (runs/route-time.rst sections 3 to 5: place 24 min, clock tree 17 min, global routing 49 min,
-  detailed routing 1 h 42 min); the post-route repair now takes about 30 min, its route 18 min;
-- the committed LEF and Liberty of both revisions under `views/`: none yet, so each sign-off run fails its rebuilt
-  check until both final layouts are rebuilt and `make views-commit` has copied their views;
-- the ECO revision's hold (-5.1 ps at FF on 7 scan inputs) and data slew (41 pins over 100 ps at SS), its hand-off
-  manifest and notes, and release 1.0.
+- the ECO revision: 3 data pins at 100.5 to 101.9 ps at SS against 100 ps (run eco-two-rounds). They were under the
+  limit after round 2's slew repair and went over once its hold buffers loaded their nets; the stage's slew pass now
+  runs again after hold and setup, on a full delay update, at 98 ps (runs/eco-trial.rst section 10). Listed in
+  `signoff/pending`;
+- one `make signoff` from an empty build folder, in one call, within 5 h: not run. From the stage times of these runs
+  it takes about 6 h 10 min at 14 threads: synthesis 1 min, placement 24 min, clock tree 17 min, global routing 49 min,
+  detailed routing 1 h 42 min, the clock stage and post-route repair 46 min, views 12 min, the base's sign-off with
+  its own checks 20 min, the ECO 1 h 14 min and its sign-off with its own checks 22 min;
+- release 1.0, which waits for that run with both revisions signed off.
 
-The ECO revision (10 ps of hold uncertainty, 100 ps of data transition) is a stage on the base's final layout,
-`make eco`, with its own sign-off configuration `signoff/ipu_eco.toml`. On the signed-off base of 39e789e (run
-eco-route, runs/eco-trial.rst section 8) it changed 1,840 cells (2.45% of 75,087, limit 4%: 1,832 hold and slew
-buffers, 8 resized), routed 6,366 nets in 23.8 min with no violation left, and its sign-off run ended `SIGNOFF FAIL
-ipu_eco`: 27 checks pass, the frozen logic, clock tree, ports, pins, pin order and outline among them, and setup at
-+2.69 ps; hold misses by 5.1 ps at FF on 7 write-path scan inputs, and 41 data pins exceed 100 ps at SS (worst
-112.7 ps), with the clock pin of the channel 2 staging gate at 101.9 ps at TT. Both are listed in `signoff/pending`.
-Its own checks pass the changed-cell share, the macro places, the scan shift, the four-state reset, SLVT share (2.44%)
-and hold-buffer area (6.23%), and fail the clock slew (107.4 ps at SS on the base's tree pins, which the ECO keeps).
-`runs/signoff.csv` holds the figures of the base's run signoff-pass and of this run. Its hand-off manifest,
-doc/integration.rst and release 1.0 are not done. The tile is one flat level, so flat timing
-across a hierarchy does not apply. The known weaknesses are listed in the review table (doc/design_review.rst), among
-them that the congestion view's entries for VCs 1 to 3 never change a route under the deadlock-free VC rule.
+The ECO revision (10 ps of hold uncertainty, 100 ps of data transition) is a stage on the base's final layout, `make
+eco`, with its own sign-off configuration `signoff/ipu_eco.toml`. It repairs in two rounds: round 1 on the base's
+layout and parasitics, round 2 on round 1's routed layout and its own extraction, each followed by a route of the nets
+it touched. `runs/signoff.csv` holds the figures of the sign-off runs of clock-repair and eco-two-rounds. The tile is
+one flat level, so flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
+(doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route under the
+deadlock-free VC rule.
 
 ## Documents
 
@@ -133,23 +124,22 @@ The full build and sign-off, outside CI:
 
     make signoff THREADS=8
 
-It builds the tile to GDS and the hand-off views, runs `signoff run signoff/ipu.toml --record`, and then the project's
-own checks on the final layout: scan shift through every chain, the four-state reset check on the final netlist, the
-cell budget (utilization, SLVT share, hold buffer area), the clock slew at every pin of the tree at every corner and
-mode (`scripts/clock_tree_report.tcl`, 80 ps), the ECO budget count (`scripts/eco_budget.tcl`) and the latency from
-the bench figure. It then builds the ECO revision (`make eco`), runs `signoff run signoff/ipu_eco.toml --record`, and
-the same own checks on the ECO's final layout, with its changed-cell share (`scripts/eco_changes.tcl`, 4%) and the
-macros' places against the base (`scripts/macro_places.tcl`). The tile is one flat level, so flat timing across a hierarchy does not apply. It prints one line per
-check and fails unless every check passes. From an empty build folder it takes about seven hours on this machine,
-most of it in detailed routing and in the post-route repair's routing (2 h 23 min and 2 h 14 min at 14 threads in
-runs/route-vc-copies.rst). On the build of runs/route-time.rst detailed routing took 1 h 42 min and the post-route
-repair 30 min with its route (18 min); that build has not been timed from an empty folder. The sign-off run takes
-about 20 minutes more; a stopped build resumes at the first stage whose inputs changed.
+It builds the tile to GDS and the hand-off views, then runs `signoff run signoff/ipu.toml --record` and, beside it,
+the project's own checks on the final layout: scan shift through every chain, the four-state reset check on the final
+netlist, the cell budget (utilization, SLVT share, hold buffer area), the clock slew at every pin of the tree at every
+corner and mode (`scripts/clock_tree_report.tcl`, 80 ps) and the ECO budget count (`scripts/eco_budget.tcl`), and
+then the latency from the bench figure. It then builds the ECO revision (`make eco`), and runs `signoff run
+signoff/ipu_eco.toml --record` beside the same own checks on the ECO's final layout, with its changed-cell share
+(`scripts/eco_changes.tcl`, 4%) and the macros' places against the base (`scripts/macro_places.tcl`). The ECO waits
+for the base's sign-off run, since its router (36 GB) and that run (20 GB) do not fit in memory together. It prints
+one line per check and fails unless every check passes. From an empty build folder it is estimated at about 6 h 10 min
+at 14 threads (section "What is closed and what is open"); a stopped build resumes at the first stage whose inputs
+changed.
 
 Stages, each a target with its checkpoint in `build/ipu/` and redone when the content of its inputs changes: `make
 synth`, `floorplan`, `pdn`, `place`, `cts` (clock tree and repair), `grt` (global routing and repair), `route`
-(detailed routing, `5_route.odb`), `finish` (repair on extracted parasitics, routing of the touched nets and fill,
-`final.odb`), `report` (the flow's timing of the final layout in each mode, `build/ipu/reports/final_*.rpt`), `gds`,
+(detailed routing, `5_route.odb`), `finish` (the clock stage, `5_clock.odb`, then repair on extracted parasitics, routing of the
+touched nets and fill, `final.odb`), `report` (the flow's timing of the final layout in each mode, `build/ipu/reports/final_*.rpt`), `gds`,
 `views`
 (LEF abstract, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC per mode in `build/ipu/views/`). `THREADS` pins
 the thread count of OpenROAD (default 4). Other targets: `make model` (the Murphi models and their faulty variants),
