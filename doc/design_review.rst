@@ -86,7 +86,9 @@ project's own scripts.
        instances, on the layout of run clock-repair). The ECO stage, in
        two repair rounds, changed 1,872 cells (2.49%) on that layout (run
        eco-two-rounds), within the 4% and with hold buffers at 6.28% of
-       the cell area. ECO_R7_RESULT
+       the cell area. Its sign-off run met hold and setup, and left 3
+       data pins at up to 101.9 ps at SS against 100 ps. Open until the
+       ECO is signed off.
    * - R8
      - A head read and a configuration write meet on one table in one cycle
        under the fallback that reads the tables in cycle 0.

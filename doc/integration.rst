@@ -24,7 +24,7 @@ wire or obstruction of the tile, and the LEF abstract leaves it open on
 every layer.
 
 The pin map below gives each port's edge, layers and span, from the LEF
-abstract of the final layout. Neighbouring bits alternate between the two
+abstract of the final layout of run clock-repair. Neighbouring bits alternate between the two
 layers named, and every pin centre lies on a track of its layer. The
 supply pins are the tile's vertical M9 straps, 1.6 um wide at a pitch of
 21.6 um for each net, which the top level's grid must reach.
@@ -57,17 +57,17 @@ registers, so the top-level clock tree must deliver ``clk`` to the tile's
 pin with the insertion delay that the tile's timing model states.
 
 The table gives the clock insertion delay from ``clk`` to the tile's
-register and SRAM clock pins on the final layouts, with extracted
-parasitics and without derates, as measured by the project's clock tree
-report. The ECO revision keeps the base's tree, so its figures differ
+register and SRAM clock pins on the final layouts of runs clock-repair
+(base) and eco-two-rounds (ECO), with extracted parasitics and without
+derates, as measured by the project's clock tree report. The ECO revision keeps the base's tree, so its figures differ
 only by the loading of its added cells.
 
 ==========  ================================  ================================
 corner      base, min / mean / max (ps)       ECO, min / mean / max (ps)
 ==========  ================================  ================================
-SS          501.7 / 542.9 / 569.6             ECO_SS
-TT          375.7 / 404.5 / 428.3             ECO_TT
-FF          302.9 / 326.0 / 349.5             ECO_FF
+SS          501.7 / 542.9 / 569.6             505.1 / 547.8 / 573.8
+TT          375.7 / 404.5 / 428.3             378.1 / 407.9 / 430.9
+FF          302.9 / 326.0 / 349.5             304.8 / 328.5 / 351.6
 ==========  ================================  ================================
 
 The reset is synchronous and active low. It must be 0 for at least four
@@ -192,7 +192,8 @@ aging rule. It is the base's final layout with hold and slew buffers
 added and a few cells resized. Its clock tree, SRAM places, pins and
 outline are those of the base, so both revisions share one LEF abstract,
 one pin map and one floorplan at the top. Their timing models differ in
-the delays of the repaired paths.
+the delays of the repaired paths. The table compares the two final
+layouts (runs clock-repair and eco-two-rounds).
 
 ==================================  ===============  ===============
 figure                              ``ipu``          ``ipu_eco``
@@ -200,15 +201,15 @@ figure                              ``ipu``          ``ipu_eco``
 hold uncertainty                    5 ps             10 ps
 data transition limit               150 ps           100 ps
 clock transition limit              80 ps            80 ps
-standard cells, fill excluded       75,140           REV_CELLS
-power at TT, workload               90.93 mW         REV_POWER
+standard cells, fill excluded       75,140           77,003
+power at TT, workload               90.93 mW         91.02 mW
 ==================================  ===============  ===============
 
 8. Power and supply
 ===================
 
 The tile draws its supply from its M9 straps (section 1). On the workload
-test at TT the base draws 90.93 mW. The ten SRAMs are counted in it at a
+test at TT the base draws 90.93 mW (run clock-repair). The ten SRAMs are counted in it at a
 fixed 35 mW (4.0 mW for each bank, 1.5 mW for each table), because their
 views carry no power, so the total is an estimate. With the M9 straps taken as ideal supplies, the static drop
 inside the tile is 1.69% on VDD and 1.66% on VSS at its worst point,
