@@ -243,19 +243,33 @@ proc repair_slew {label} {
   both_modes
   repair_design -slew_margin 0
 
+  # Read on input pins alone and without a full delay update, the pass
+  # after hold and setup found no pin over the limit where the summary
+  # that followed found 3 (run eco-two-rounds). Slews are therefore read
+  # after an update, on every pin, and a driver over the limit takes all
+  # its loads to the repeater. The target stays 2 ps under the limit for
+  # the new nets, which are timed on placement estimates.
+  sta::find_delays
   set over_pins [dict create]
+  set over_drivers [dict create]
   foreach pin [get_pins */*] {
-    if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $eco_slew_limit} continue
+    if {![string is double -strict $slew] || $slew <= $eco_slew_limit - 2.0} continue
     if {[llength [get_property $pin clocks]] > 0} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
-    dict lappend over_pins [get_full_name $net] $pin
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend over_pins [get_full_name $net] $pin
+    } else {
+      dict set over_drivers [get_full_name $net] 1
+    }
+  }
+  dict for {net_name unused} $over_drivers {
+    dict set over_pins $net_name [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
   }
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   dict for {net_name pins} $over_pins {
-    set driver [[$block findNet $net_name] getFirstOutput]
+    set driver [[sta::sta_to_db_net [get_nets $net_name]] getFirstOutput]
     if {$driver eq "NULL"} {
       puts "eco: net $net_name over the slew limit has no cell driver, left as it is"
       continue
@@ -266,7 +280,7 @@ proc repair_slew {label} {
     set load_x 0.0
     set load_y 0.0
     foreach pin $pins {
-      set inst_box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+      set inst_box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
       set load_x [expr {$load_x + ([$inst_box xMin] + [$inst_box xMax]) / 2.0}]
       set load_y [expr {$load_y + ([$inst_box yMin] + [$inst_box yMax]) / 2.0}]
     }

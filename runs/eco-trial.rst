@@ -340,3 +340,22 @@ hold buffers, share of cell area            6.23%           6.28%
 The 3 pins were under 100 ps after round 2's slew repair and went over
 once its hold buffers loaded their nets. The stage therefore repairs
 slew, with the repeaters, once more after hold and setup (section 10).
+
+10. Slew pass on a full update
+==============================
+
+The pass after hold and setup in run eco-two-rounds reported no net over
+the limit, and the summary printed right after it found the 3 pins that
+sign-off failed. The pass had read slews on input pins only, without a
+full delay update after the repairs, so it now calls ``sta::find_delays``
+first, reads every pin, and hangs all loads of a driver over the limit on
+the repeater. Its target is 98 ps, 2 ps under the limit, because the new
+nets are timed on placement estimates. The database and timer do not
+spell bracketed names alike, so the pass finds nets and instances through
+the timer's own objects.
+
+The pass alone was run on round 1's routed layout of run eco-two-rounds
+and its parasitics, after ``repair_design`` (a session of its own, 14
+threads): it put repeaters on 41 nets, among them ``net27822`` (the net
+of ``wire27831/A``) and SRAM write data and address nets, where the
+earlier pass had found none.
