@@ -84,11 +84,11 @@ project's own scripts.
      - ``scripts/eco_budget.tcl`` counts the endpoints and nets that the ECO
        targets would touch on every final layout (410, 0.5% of the
        instances, on the layout of run clock-repair). The ECO stage, in
-       two repair rounds, changed 1,872 cells (2.49%) on that layout (run
-       eco-two-rounds), within the 4% and with hold buffers at 6.28% of
-       the cell area. Its sign-off run met hold and setup, and left 3
-       data pins at up to 101.9 ps at SS against 100 ps. Open until the
-       ECO is signed off.
+       two repair rounds, changed 1,931 cells (2.57%) on that layout (run
+       eco-slew-update), within the 4% and with hold buffers at 6.28% of
+       the cell area. Its sign-off run met hold and setup, and left 4
+       data pins of one net at 100.2 ps at SS against 100 ps. Open until
+       the ECO is signed off.
    * - R8
      - A head read and a configuration write meet on one table in one cycle
        under the fallback that reads the tables in cycle 0.

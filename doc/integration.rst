@@ -58,16 +58,16 @@ pin with the insertion delay that the tile's timing model states.
 
 The table gives the clock insertion delay from ``clk`` to the tile's
 register and SRAM clock pins on the final layouts of runs clock-repair
-(base) and eco-two-rounds (ECO), with extracted parasitics and without
+(base) and eco-slew-update (ECO), with extracted parasitics and without
 derates, as measured by the project's clock tree report. The ECO revision keeps the base's tree, so its figures differ
 only by the loading of its added cells.
 
 ==========  ================================  ================================
 corner      base, min / mean / max (ps)       ECO, min / mean / max (ps)
 ==========  ================================  ================================
-SS          501.7 / 542.9 / 569.6             505.1 / 547.8 / 573.8
-TT          375.7 / 404.5 / 428.3             378.1 / 407.9 / 430.9
-FF          302.9 / 326.0 / 349.5             304.8 / 328.5 / 351.6
+SS          501.7 / 542.9 / 569.6             506.7 / 548.1 / 574.1
+TT          375.7 / 404.5 / 428.3             379.5 / 408.1 / 432.1
+FF          302.9 / 326.0 / 349.5             305.9 / 328.7 / 352.5
 ==========  ================================  ================================
 
 The reset is synchronous and active low. It must be 0 for at least four
@@ -193,7 +193,7 @@ added and a few cells resized. Its clock tree, SRAM places, pins and
 outline are those of the base, so both revisions share one LEF abstract,
 one pin map and one floorplan at the top. Their timing models differ in
 the delays of the repaired paths. The table compares the two final
-layouts (runs clock-repair and eco-two-rounds).
+layouts (runs clock-repair and eco-slew-update).
 
 ==================================  ===============  ===============
 figure                              ``ipu``          ``ipu_eco``
@@ -201,8 +201,8 @@ figure                              ``ipu``          ``ipu_eco``
 hold uncertainty                    5 ps             10 ps
 data transition limit               150 ps           100 ps
 clock transition limit              80 ps            80 ps
-standard cells, fill excluded       75,140           77,003
-power at TT, workload               90.93 mW         91.02 mW
+standard cells, fill excluded       75,140           77,064
+power at TT, workload               90.93 mW         91.03 mW
 ==================================  ===============  ===============
 
 8. Power and supply

@@ -359,3 +359,27 @@ and its parasitics, after ``repair_design`` (a session of its own, 14
 threads): it put repeaters on 41 nets, among them ``net27822`` (the net
 of ``wire27831/A``) and SRAM write data and address nets, where the
 earlier pass had found none.
+
+With the new pass, the stage was run again on the layout of run
+clock-repair (run eco-slew-update, ``make eco`` at 14 threads, 1 h 19 min,
+35.7 GB). Round 1 put repeaters on 53 nets and changed 1,888 cells
+(6,548 nets routed: 11,374, 342, 117, 0 violations in 13.2, 11.3 and
+1.3 min); on its route round 2 read hold at -7.21 ps on 10 endpoints at
+FF and 36 data pins over 100 ps on 9 nets, and added 13 repeaters and 21
+hold buffers (43 cells, 284 nets routed: 676, 30, 3, 0 violations). Its
+estimate after the repair had no data pin over 98 ps (97.9 ps worst).
+
+The sign-off run ended ``SIGNOFF OPEN ipu_eco``: 29 checks passed,
+slack among them (setup +5.98 ps at SS, hold +3.03 ps at FF with 10 ps
+uncertainty), and electrical stayed open on 4 data pins of one net at
+SS, the route queue's write data into ``route_q[7]`` of VC 2:
+
+.. code-block:: text
+
+   fail slew/func/SS: 4 pins over; worst u_vc_buffer.u_route_queue.gen_vc[2].gen_entry[39].route_q[7]$_DFF_P_/D 0.1002 ns (at most 0.1)
+
+Every own check passed: 1,931 cells changed (2.57%), SLVT 2.44%, hold
+buffers 6.28% of cell area, clock slew 64.4 ps at SS, the macros, scan
+shift and four-state reset. Round 2's estimate had put every data pin
+at 97.9 ps or less, so a third round, on round 2's routed layout and its
+own extraction, was added (section 11).

@@ -74,6 +74,7 @@ ECO stage on 39e789e, routed              ECO           +2.69     -           -5
 clock stage after the route               final         +0.77     0           +2.12      -         0    23,722       55,742  clock-repair
 same, sign-off run (SIGNOFF PASS)         sign-off      +0.77     0           +2.12      -         0    23,722       55,742  clock-repair
 ECO in two rounds, on clock-repair        ECO           +3.87     -           +2.97      -         0    -            55,742  eco-trial
+same, slew pass on a full update          ECO           +5.98     -           +3.03      -         0    -            55,742  eco-trial
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

@@ -10,8 +10,9 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 The base revision `ipu` gives **SIGNOFF PASS** on the final layout of run clock-repair (29 checks, among them slack,
 electrical, clocks, DRC, LVS, routing, IR drop and the committed views), and every own check passes on it, the clock
 slew at every pin of the tree included. The ECO revision `ipu_eco` is not signed off: on the base of run clock-repair
-its two repair rounds meet hold with 10 ps of uncertainty and setup, but 3 data pins stay over 100 ps at SS (run
-eco-two-rounds, worst 101.9 ps), and the stage has been changed since (runs/eco-trial.rst section 10). Both runs
+its repair rounds meet hold with 10 ps of uncertainty and setup, and 29 checks pass, but 4 data pins of one net stay
+at 100.2 ps at SS against 100 ps (run eco-slew-update, `SIGNOFF OPEN ipu_eco`); a third repair round has been added
+since (runs/eco-trial.rst sections 10 and 11). Both runs
 started from the routed database of 39e789e, whose stages up to detailed routing are unchanged, and ran `make finish`,
 `make eco` and `scripts/signoff.sh` at 14 threads; they were not one `make signoff` from an empty build folder, which
 has not been run. The picture shows the base's final layout of run clock-repair (`make picture`).
@@ -27,28 +28,28 @@ only the nets whose pins changed (runs/route-time.rst, sections 3 to 8).
 ## Targets and results
 
 The table gives each target of the specification against the figures measured on the final layouts, the base's of
-run clock-repair and the ECO's of run eco-two-rounds, from the sign-off command and the project's own checks of those
+run clock-repair and the ECO's of run eco-slew-update (two repair rounds), from the sign-off command and the project's own checks of those
 runs. Figures that rest on the SRAM macros' typical-only views are estimates.
 
-| target | limit | `ipu` (run clock-repair) | `ipu_eco` (run eco-two-rounds) |
+| target | limit | `ipu` (run clock-repair) | `ipu_eco` (run eco-slew-update) |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +0.77 ps (func; shift +5.56 ns) | +3.87 ps (func; shift +5.53 ns) |
-| hold at SS and FF, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +2.12 ps at FF | +2.97 ps at FF |
-| max transition, data | 150 ps (base), 100 ps (ECO) | 0 pins over; worst 118.6 ps at SS | 3 pins over at SS (101.9, 100.5 ps), 0 at TT and FF |
-| clock pin transition, registers | 60 ps at TT | 44.4 ps, 0 of 11,292 over | 44.5 ps, 0 of 11,292 over |
-| clock transition, every tree pin (own check) | 80 ps at SS, TT and FF | 64.7 / 57.2 / 54.5 ps | 64.5 / 57.1 / 54.5 ps |
-| port register skew to the mean | 50 ps at SS, TT and FF | 19.4 / 16.4 / 16.4 ps, 0 of 984 over | 17.4 / 15.6 / 15.9 ps, 0 of 984 over |
-| changed cells (own check) | 4% of the base's 75,140 | - | 1,872 (2.49%) |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +0.77 ps (func; shift +5.56 ns) | +5.98 ps (func; shift +5.53 ns) |
+| hold at SS and FF, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +2.12 ps at FF | +3.03 ps at FF |
+| max transition, data | 150 ps (base), 100 ps (ECO) | 0 pins over; worst 118.6 ps at SS | 4 pins of one net over at SS (100.2 ps), 0 at TT and FF |
+| clock pin transition, registers | 60 ps at TT | 44.4 ps, 0 of 11,292 over | 51.5 ps, 0 of 11,292 over |
+| clock transition, every tree pin (own check) | 80 ps at SS, TT and FF | 64.7 / 57.2 / 54.5 ps | 64.4 / 57.1 / 54.5 ps |
+| port register skew to the mean | 50 ps at SS, TT and FF | 19.4 / 16.4 / 16.4 ps, 0 of 984 over | 17.8 / 16.6 / 16.7 ps, 0 of 984 over |
+| changed cells (own check) | 4% of the base's 75,140 | - | 1,931 (2.57%) |
 | SLVT share (own check) | <= 32% of cells | 2.48% | 2.44% |
-| hold buffers (own check) | < 8% of cell area | 4.76% (4,977 buffers) | 6.28% (6,689 buffers) |
+| hold buffers (own check) | < 8% of cell area | 4.76% (4,977 buffers) | 6.28% (6,692 buffers) |
 | static IR drop | <= 2.5% per rail | VDD 1.69%, VSS 1.66% | VDD 1.69%, VSS 1.66% |
-| power at TT, workload test | reported | 90.93 mW | 91.02 mW |
+| power at TT, workload test | reported | 90.93 mW | 91.03 mW |
 | head latency, pins to pins | <= 7 cycles | 7 cycles | 7 cycles |
 | throughput, head decisions | >= 99.5% | 100%, 100% | 100%, 100% |
 | scan shift, four-state reset (own checks) | pass | 8 chains, 7,084 cycles; pass | 8 chains, 7,084 cycles; pass |
 | frozen logic, tree, ports, pins, outline, macros | no change | - | 0 changes; 10 macros in place |
-| detailed routing, DRC, LVS | clean | pass; 731.8 mm of wire | pass; 732.1 mm of wire |
-| cells | about 50,000 | 55,742 synthesized, 75,140 final | 77,003 final |
+| detailed routing, DRC, LVS | clean | pass; 731.8 mm of wire | pass; 731.9 mm of wire |
+| cells | about 50,000 | 55,742 synthesized, 75,140 final | 77,064 final |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | same bench |
 | line and branch coverage | 90% | 100%, 100% | same bench |
 
@@ -60,8 +61,8 @@ From the sign-off runs (extracted parasitics, 5% derates):
 |---|---|---|---|---|---|
 | `ipu` | setup, func | SS | +0.77 ps | `u_route.u_local_table.local_table.u_macro` (`rd_out[3]`) | `u_route.s3_minimal_base[8]` |
 | `ipu` | hold, both modes | FF | +2.12 ps | `u_vc_buffer.u_route_queue.gen_vc[2].gen_entry[45].route_q[4]` | `gen_entry[95].route_q[6]` (`SI`) |
-| `ipu_eco` | setup, func | SS | +3.87 ps | `u_route.s2_view_vc[14]` | `u_route.s3_minimal_base[4]` |
-| `ipu_eco` | hold, both modes | FF | +2.97 ps | `u_route.u_congestion.column[55].port_entries[1]` | `column[23].port_entries[25]` (`SI`) |
+| `ipu_eco` | setup, func | SS | +5.98 ps | `u_route.s2_view_vc[14]` | `u_route.s3_minimal_base[4]` |
+| `ipu_eco` | hold, both modes | FF | +3.03 ps | `cfg_own_group[5]` | `u_write_path.s3_flit[13]` (`SI`) |
 
 ## What is closed and what is open
 
@@ -73,20 +74,22 @@ sign-off checks and `make signoff`, each seen to fail on planted faults. The bas
 sign-off command on the final layout of run clock-repair, and passes every own check.
 
 Open:
-- the ECO revision: 3 data pins at 100.5 to 101.9 ps at SS against 100 ps (run eco-two-rounds). They were under the
-  limit after round 2's slew repair and went over once its hold buffers loaded their nets; the stage's slew pass now
-  runs again after hold and setup, on a full delay update, at 98 ps (runs/eco-trial.rst section 10). Listed in
+- the ECO revision: 4 data pins of one net at 100.2 ps at SS against 100 ps (run eco-slew-update, the route queue's
+  write data into `route_q[7]` of VC 2), after two repair rounds whose estimate read every data pin at 97.9 ps or less;
+  a third round on the second round's routed layout has been added (runs/eco-trial.rst section 11). Listed in
   `signoff/pending`;
 - one `make signoff` from an empty build folder, in one call, within 5 h: not run. From the stage times of these runs
-  it takes about 6 h 10 min at 14 threads: synthesis 1 min, placement 24 min, clock tree 17 min, global routing 49 min,
+  it takes about 6 h 40 min at 14 threads: synthesis 1 min, placement 24 min, clock tree 17 min, global routing 49 min,
   detailed routing 1 h 42 min, the clock stage and post-route repair 46 min, views 12 min, the base's sign-off with
-  its own checks 20 min, the ECO 1 h 14 min and its sign-off with its own checks 22 min;
+  its own checks 20 min, the ECO about 1 h 45 min in three rounds (1 h 19 min in two, run eco-slew-update) and its
+  sign-off with its own checks 22 min;
 - release 1.0, which waits for that run with both revisions signed off.
 
 The ECO revision (10 ps of hold uncertainty, 100 ps of data transition) is a stage on the base's final layout, `make
-eco`, with its own sign-off configuration `signoff/ipu_eco.toml`. It repairs in two rounds: round 1 on the base's
-layout and parasitics, round 2 on round 1's routed layout and its own extraction, each followed by a route of the nets
-it touched. `runs/signoff.csv` holds the figures of the sign-off runs of clock-repair and eco-two-rounds. The tile is
+eco`, with its own sign-off configuration `signoff/ipu_eco.toml`. It repairs in three rounds: round 1 on the base's
+layout and parasitics, each later round on the routed layout of the round before and its own extraction, each followed
+by a route of the nets it touched. `runs/signoff.csv` holds the figures of the sign-off runs of clock-repair and
+eco-slew-update. The tile is
 one flat level, so flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
 (doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route under the
 deadlock-free VC rule.
@@ -132,7 +135,7 @@ then the latency from the bench figure. It then builds the ECO revision (`make e
 signoff/ipu_eco.toml --record` beside the same own checks on the ECO's final layout, with its changed-cell share
 (`scripts/eco_changes.tcl`, 4%) and the macros' places against the base (`scripts/macro_places.tcl`). The ECO waits
 for the base's sign-off run, since its router (36 GB) and that run (20 GB) do not fit in memory together. It prints
-one line per check and fails unless every check passes. From an empty build folder it is estimated at about 6 h 10 min
+one line per check and fails unless every check passes. From an empty build folder it is estimated at about 6 h 40 min
 at 14 threads (section "What is closed and what is open"); a stopped build resumes at the first stage whose inputs
 changed.
 
