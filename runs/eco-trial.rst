@@ -383,3 +383,17 @@ buffers 6.28% of cell area, clock slew 64.4 ps at SS, the macros, scan
 shift and four-state reset. Round 2's estimate had put every data pin
 at 97.9 ps or less, so a third round, on round 2's routed layout and its
 own extraction, was added (section 11).
+
+11. Third round
+===============
+
+The stage now repairs in three rounds (``ECO_ROUND`` 1 to 3 in ``make
+eco``), each after the first on the routed layout of the round before and
+its own extraction, with 3 ps of hold margin. Round 3 was first run by
+hand on round 2's routed layout of run eco-slew-update (run eco-third-round),
+with the commands of the recipe: the layout extracted in a session of its
+own, then ``ECO_ROUND=3``, then the ECO's GDS and views, then the ECO's
+sign-off steps of ``scripts/signoff.sh``. The stage's record of changes
+after round 2 (``changes_round2.txt``, base cells and changes so far) was
+written by hand from round 1's and round 2's logs (75,140 and 1,931),
+since round 2 of that run wrote only round 1's record.
