@@ -21,32 +21,30 @@ if {$stop ni {"" before_route}} {
   error "ipu_eco.tcl: unknown ECO_STOP $stop"
 }
 
-# The repair runs in three rounds. Round 1 starts from the base's final
-# layout and its extracted parasitics, and times the nets that it adds on
-# placement estimates; routed, those read up to 10 ps less hold and up to
-# 13 ps more slew than the estimate (run eco-route: hold -5.1 ps at FF on 7
-# endpoints that the repair read at +5.0 ps, 41 data pins over 100 ps).
-# Each later round starts from the routed layout of the round before and
-# its own extracted parasitics, and repairs what is left. Two rounds left
-# 4 data pins at 100.2 ps (run eco-slew-update).
-set rounds 3
+# The repair runs twice. Round 1 starts from the base's final layout and
+# its extracted parasitics, and times the nets that it adds on placement
+# estimates; routed, those read up to 10 ps less hold and up to 13 ps more
+# slew than the estimate (run eco-route: hold -5.1 ps at FF on 7 endpoints
+# that the repair read at +5.0 ps, 41 data pins over 100 ps). Round 2 starts
+# from round 1's routed layout and its own extracted parasitics, and repairs
+# what is left.
 set round 1
 if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
   set round $::env(ECO_ROUND)
 }
-if {$round ni {1 2 3}} {
-  error "ipu_eco.tcl: unknown ECO_ROUND $round"
-}
-if {$round == 1} {
+if {$round eq "1"} {
   set input_db   $base_dir/final.odb
   set spef_slow  $base_dir/views/${design_name}_ss.spef
   set spef_fast  $base_dir/views/${design_name}_ff.spef
+  set output     $build_dir/round1
+} elseif {$round eq "2"} {
+  set input_db   $build_dir/round1.odb
+  set spef_slow  $build_dir/round1.spef
+  set spef_fast  $build_dir/round1.spef
+  set output     $build_dir/final
 } else {
-  set input_db   $build_dir/round[expr {$round - 1}].odb
-  set spef_slow  $build_dir/round[expr {$round - 1}].spef
-  set spef_fast  $spef_slow
+  error "ipu_eco.tcl: unknown ECO_ROUND $round"
 }
-set output [expr {$round == $rounds ? "$build_dir/final" : "$build_dir/round$round"}]
 
 file mkdir $build_dir/reports
 
@@ -57,10 +55,11 @@ file mkdir $build_dir/reports
 read_db $input_db
 set block [ord::get_db_block]
 
-# The change limit counts the base's cells; each later round reads that
-# count and the changes so far from the record of the round before
+# The change limit counts the base's cells; round 2 reads that count and
+# round 1's changes from round 1's record
 set change_limit_pct 4.0
-if {$round == 1} {
+set counts_file $build_dir/round1_changes.txt
+if {$round eq "1"} {
   set base_cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -70,7 +69,6 @@ if {$round == 1} {
   }
   set earlier_changes 0
 } else {
-  set counts_file $build_dir/changes_round[expr {$round - 1}].txt
   set channel [open $counts_file]
   lassign [read $channel] base_cells earlier_changes
   close $channel
@@ -80,7 +78,7 @@ if {$round == 1} {
 }
 set change_limit [expr {int($base_cells * $change_limit_pct / 100.0)}]
 puts "eco round $round: layout $input_db, base $base_cells standard cells without fill, taps and macros,\
-  change limit [format %.0f $change_limit_pct]% ($change_limit cells), $earlier_changes changed in earlier rounds"
+  change limit [format %.0f $change_limit_pct]% ($change_limit cells), $earlier_changes changed in round 1"
 
 read_libs {slow fast}
 set ::clock_tree_built 1
@@ -309,9 +307,9 @@ repair_slew "slew before hold"
 # 4.6 ps) to 1 (run eco-trial).
 functional_mode
 unset_dont_use $delay_cells
-# Later rounds time all but their own few new nets on their routes, so
-# they keep 3 ps in hand.
-set hold_margin [expr {$round == 1 ? 5 : 3}]
+# Round 2 times all but its own few new nets on their routes, so it keeps
+# 3 ps in hand.
+set hold_margin [expr {$round eq "1" ? 5 : 3}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3
 set_dont_use $delay_cells
 
@@ -406,9 +404,11 @@ puts [format "eco round %s: %d new, %d resized, %d moved, %d removed cells; %d c
   $round $new_cells $resized_cells $moved_cells $removed_cells $changed_cells \
   [expr {100.0 * $changed_cells / $base_cells}] $base_cells $change_limit_pct]
 set total_changes [expr {$earlier_changes + $changed_cells}]
-set channel [open $build_dir/changes_round$round.txt w]
-puts $channel "$base_cells $total_changes"
-close $channel
+if {$round eq "1"} {
+  set channel [open $counts_file w]
+  puts $channel "$base_cells $changed_cells"
+  close $channel
+}
 
 # --------------------------------------------------------------------------
 # Nets to route again

@@ -23,8 +23,8 @@ eco: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.spef eco-v
 $(ECO_BUILD)/eco.stamp: FORCE
 	@$(STAMP) $@ $(ECO_INPUTS) -- "$$(openroad -version)"
 
-# Round 1 on the base's layout and parasitics; each later round on the
-# routed layout of the round before, extracted in a session of its own
+# Round 1 on the base's layout and parasitics, its routed layout extracted
+# in a session of its own, then round 2 on those
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def &: $(ECO_BUILD)/eco.stamp
 	@mkdir -p $(ECO_BUILD)/logs
 	BUILD_DIR=$(ECO_BUILD) ECO_BASE_DIR=$(BUILD) ECO_STOP= ECO_ROUND=1 \
@@ -33,10 +33,6 @@ $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def &: $(ECO_BUILD)/eco.stamp
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/extract_round1.log flow/extract.tcl
 	BUILD_DIR=$(ECO_BUILD) ECO_BASE_DIR=$(BUILD) ECO_STOP= ECO_ROUND=2 \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/eco_round2.log eco/ipu_eco.tcl
-	EXTRACT_DB=$(ECO_BUILD)/round2.odb EXTRACT_SPEF=$(ECO_BUILD)/round2.spef \
-	  $(OPENROAD) -log $(ECO_BUILD)/logs/extract_round2.log flow/extract.tcl
-	BUILD_DIR=$(ECO_BUILD) ECO_BASE_DIR=$(BUILD) ECO_STOP= ECO_ROUND=3 \
-	  $(OPENROAD) -log $(ECO_BUILD)/logs/eco_round3.log eco/ipu_eco.tcl
 
 # The same stage up to global routing of the touched nets
 eco-trial: $(ECO_BUILD)/before_route.odb

@@ -387,9 +387,8 @@ own extraction, was added (section 11).
 11. Third round
 ===============
 
-The stage now repairs in three rounds (``ECO_ROUND`` 1 to 3 in ``make
-eco``), each after the first on the routed layout of the round before and
-its own extraction, with 3 ps of hold margin. Round 3 was first run by
+A third round, on the routed layout of the round before and its own
+extraction with 3 ps of hold margin, was tried. It was run by
 hand on round 2's routed layout of run eco-slew-update (run eco-third-round),
 with the commands of the recipe: the layout extracted in a session of its
 own, then ``ECO_ROUND=3``, then the ECO's GDS and views, then the ECO's
@@ -397,3 +396,30 @@ sign-off steps of ``scripts/signoff.sh``. The stage's record of changes
 after round 2 (``changes_round2.txt``, base cells and changes so far) was
 written by hand from round 1's and round 2's logs (75,140 and 1,931),
 since round 2 of that run wrote only round 1's record.
+
+Round 3 read round 2's routed layout as sign-off had: 4 data pins on
+one net at up to 100.2 ps at SS, hold and setup met. It added 2 cells
+(``repair_design`` on that net, and a repeater on an SRAM write data net
+over 98 ps), and routed 109 nets (101 of them for stubs in a pin) with
+204, 17, 1 and 0 violations after its passes. Its first attempt stopped
+before routing, because the hand-run command lacked the ``THREADS``
+variable that make exports; the second, with it, wrote the final layout
+in 33 min at 14 threads.
+
+.. code-block:: text
+
+   eco start: data slew over 100 ps at 4 pins on 1 nets, worst 100.2 ps
+   eco round 3: 2 new, 0 resized, 0 moved, 0 removed cells; 2 changed, 0.00% of 75140 base cells (limit 4%)
+   eco: 109 nets to route again (4 on changed pins, 4 beside changed cells, 101 with stubs in a pin), 107 wires removed
+   eco: detailed route violations 0
+
+A sign-off run of the ECO's parasitics, electrical and slack checks
+alone on that layout (``--only``, not a sign-off) gave slack met (setup
++5.90 ps, hold +3.03 ps) and 3 other data pins over the limit at SS,
+worst ``_54592_/A1`` at 105.7 ps, which round 3 had read at 97.9 ps or
+less before its route. Each round's route moves nets that its estimate
+cannot follow, so the third round made the worst pin worse, and the
+stage stays at two rounds. The best figure is that of run
+eco-slew-update (4 pins at 100.2 ps); the three attempts (runs
+eco-two-rounds, eco-slew-update and eco-third-round) all missed the
+100 ps limit by up to 5.7 ps on a few pins.

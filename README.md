@@ -11,8 +11,8 @@ The base revision `ipu` gives **SIGNOFF PASS** on the final layout of run clock-
 electrical, clocks, DRC, LVS, routing, IR drop and the committed views), and every own check passes on it, the clock
 slew at every pin of the tree included. The ECO revision `ipu_eco` is not signed off: on the base of run clock-repair
 its repair rounds meet hold with 10 ps of uncertainty and setup, and 29 checks pass, but 4 data pins of one net stay
-at 100.2 ps at SS against 100 ps (run eco-slew-update, `SIGNOFF OPEN ipu_eco`); a third repair round has been added
-since (runs/eco-trial.rst sections 10 and 11). Both runs
+at 100.2 ps at SS against 100 ps (run eco-slew-update, `SIGNOFF OPEN ipu_eco`); a third repair round put 3 other pins
+at 105.7 ps (runs/eco-trial.rst sections 10 and 11). Both runs
 started from the routed database of 39e789e, whose stages up to detailed routing are unchanged, and ran `make finish`,
 `make eco` and `scripts/signoff.sh` at 14 threads; they were not one `make signoff` from an empty build folder, which
 has not been run. The picture shows the base's final layout of run clock-repair (`make picture`).
@@ -75,20 +75,21 @@ sign-off command on the final layout of run clock-repair, and passes every own c
 
 Open:
 - the ECO revision: 4 data pins of one net at 100.2 ps at SS against 100 ps (run eco-slew-update, the route queue's
-  write data into `route_q[7]` of VC 2), after two repair rounds whose estimate read every data pin at 97.9 ps or less;
-  a third round on the second round's routed layout has been added (runs/eco-trial.rst section 11). Listed in
-  `signoff/pending`;
+  write data into `route_q[7]` of VC 2), after two repair rounds whose estimate read every data pin at 97.9 ps or less.
+  A third round on the second round's routed layout put 3 other pins at 105.7 ps (run eco-third-round, runs/eco-trial.rst
+  section 11), so the stage stays at two rounds. Three attempts have missed the limit by 0.2 to 5.7 ps on a few pins;
+  listed in `signoff/pending` with the best figure;
 - one `make signoff` from an empty build folder, in one call, within 5 h: not run. From the stage times of these runs
-  it takes about 6 h 40 min at 14 threads: synthesis 1 min, placement 24 min, clock tree 17 min, global routing 49 min,
+  it takes about 6 h 15 min at 14 threads: synthesis 1 min, placement 24 min, clock tree 17 min, global routing 49 min,
   detailed routing 1 h 42 min, the clock stage and post-route repair 46 min, views 12 min, the base's sign-off with
-  its own checks 20 min, the ECO about 1 h 45 min in three rounds (1 h 19 min in two, run eco-slew-update) and its
+  its own checks 20 min, the ECO 1 h 19 min (run eco-slew-update) and its
   sign-off with its own checks 22 min;
 - release 1.0, which waits for that run with both revisions signed off.
 
 The ECO revision (10 ps of hold uncertainty, 100 ps of data transition) is a stage on the base's final layout, `make
-eco`, with its own sign-off configuration `signoff/ipu_eco.toml`. It repairs in three rounds: round 1 on the base's
-layout and parasitics, each later round on the routed layout of the round before and its own extraction, each followed
-by a route of the nets it touched. `runs/signoff.csv` holds the figures of the sign-off runs of clock-repair and
+eco`, with its own sign-off configuration `signoff/ipu_eco.toml`. It repairs in two rounds: round 1 on the base's
+layout and parasitics, round 2 on round 1's routed layout and its own extraction, each followed by a route of the nets
+it touched. `runs/signoff.csv` holds the figures of the sign-off runs of clock-repair and
 eco-slew-update. The tile is
 one flat level, so flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
 (doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route under the
@@ -135,7 +136,7 @@ then the latency from the bench figure. It then builds the ECO revision (`make e
 signoff/ipu_eco.toml --record` beside the same own checks on the ECO's final layout, with its changed-cell share
 (`scripts/eco_changes.tcl`, 4%) and the macros' places against the base (`scripts/macro_places.tcl`). The ECO waits
 for the base's sign-off run, since its router (36 GB) and that run (20 GB) do not fit in memory together. It prints
-one line per check and fails unless every check passes. From an empty build folder it is estimated at about 6 h 40 min
+one line per check and fails unless every check passes. From an empty build folder it is estimated at about 6 h 15 min
 at 14 threads (section "What is closed and what is open"); a stopped build resumes at the first stage whose inputs
 changed.
 
