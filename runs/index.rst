@@ -75,6 +75,7 @@ clock stage after the route               final         +0.77     0           +2
 same, sign-off run (SIGNOFF PASS)         sign-off      +0.77     0           +2.12      -         0    23,722       55,742  clock-repair
 ECO in two rounds, on clock-repair        ECO           +3.87     -           +2.97      -         0    -            55,742  eco-trial
 same, slew pass on a full update          ECO           +5.98     -           +3.03      -         0    -            55,742  eco-trial
+same, third round by hand (partial run)   ECO           +5.90     -           +3.03      -         0    -            55,742  eco-trial
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged
