@@ -76,6 +76,8 @@ same, sign-off run (SIGNOFF PASS)         sign-off      +0.77     0           +2
 ECO in two rounds, on clock-repair        ECO           +3.87     -           +2.97      -         0    -            55,742  eco-trial
 same, slew pass on a full update          ECO           +5.98     -           +3.03      -         0    -            55,742  eco-trial
 same, third round by hand (partial run)   ECO           +5.90     -           +3.03      -         0    -            55,742  eco-trial
+one make signoff from empty (2ede906)     final         +0.11     0           +2.67      -         0    23,702       55,742  signoff-empty
+same, base sign-off run (rebuilt fails)   sign-off      +0.17     0           +2.67      -         0    23,702       55,742  signoff-empty
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

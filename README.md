@@ -9,13 +9,15 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 
 The base revision `ipu` gives **SIGNOFF PASS** on the final layout of run clock-repair (29 checks, among them slack,
 electrical, clocks, DRC, LVS, routing, IR drop and the committed views), and every own check passes on it, the clock
-slew at every pin of the tree included. The ECO revision `ipu_eco` is not signed off: on the base of run clock-repair
+slew at every pin of the tree included. One `make signoff THREADS=14` from an empty build folder at commit 2ede906
+(run signoff-empty, runs/signoff-empty.rst) built a layout of its own, since the layouts before had come from a clock
+tree stage run at 6 threads: its base passed 28 checks and every own check (setup +0.17 ps, hold +2.67 ps), and failed
+only `rebuilt`, as the committed Liberty views were those of run clock-repair. The views of that run are now
+committed. The ECO revision `ipu_eco` is not signed off: on the base of run clock-repair
 its repair rounds meet hold with 10 ps of uncertainty and setup, and 29 checks pass, but 4 data pins of one net stay
 at 100.2 ps at SS against 100 ps (run eco-slew-update, `SIGNOFF OPEN ipu_eco`); a third repair round put 3 other pins
-at 105.7 ps (runs/eco-trial.rst sections 10 and 11). Both runs
-started from the routed database of 39e789e, whose stages up to detailed routing are unchanged, and ran `make finish`,
-`make eco` and `scripts/signoff.sh` at 14 threads; they were not one `make signoff` from an empty build folder, which
-has not been run. The picture shows the base's final layout of run clock-repair (`make picture`).
+at 105.7 ps (runs/eco-trial.rst sections 10 and 11). The picture shows the base's final layout of run clock-repair
+(`make picture`).
 
 The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a 281.88 x 187.92 um box (52,970.9 um2,
 notch 112.752 x 93.96 um), 53.3% placed utilization over the L. One RTL change has been made since, with its reason
@@ -79,11 +81,9 @@ Open:
   A third round on the second round's routed layout put 3 other pins at 105.7 ps (run eco-third-round, runs/eco-trial.rst
   section 11), so the stage stays at two rounds. Three attempts have missed the limit by 0.2 to 5.7 ps on a few pins;
   listed in `signoff/pending` with the best figure;
-- one `make signoff` from an empty build folder, in one call, within 5 h: not run. From the stage times of these runs
-  it takes about 6 h 15 min at 14 threads: synthesis 1 min, placement 24 min, clock tree 17 min, global routing 49 min,
-  detailed routing 1 h 42 min, the clock stage and post-route repair 46 min, views 12 min, the base's sign-off with
-  its own checks 20 min, the ECO 1 h 19 min (run eco-slew-update) and its
-  sign-off with its own checks 22 min;
+- one `make signoff` from an empty build folder, in one call, within 5 h: run signoff-empty took 4 h 41 min for the
+  base alone at 14 threads (detailed routing 1 h 56 min), about 6 h 20 min with the ECO, and its base sign-off failed
+  on the committed views of an earlier layout (above);
 - release 1.0, which waits for that run with both revisions signed off.
 
 The ECO revision (10 ps of hold uncertainty, 100 ps of data transition) is a stage on the base's final layout, `make
@@ -126,7 +126,11 @@ clean clone was of commit 9a848b0 (10 passed, 0 failed, 18 minutes of steps at 1
 
 The full build and sign-off, outside CI:
 
-    make signoff THREADS=8
+    make signoff THREADS=14
+
+The committed views are those that `THREADS=14` builds: the clock tree stage's detailed placement depends on the
+thread count, so another count builds another layout, whose Liberty views the sign-off run's `rebuilt` check then
+rejects (runs/signoff-empty.rst section 2).
 
 It builds the tile to GDS and the hand-off views, then runs `signoff run signoff/ipu.toml --record` and, beside it,
 the project's own checks on the final layout: scan shift through every chain, the four-state reset check on the final
