@@ -83,12 +83,16 @@ project's own scripts.
        the SI pins.
      - ``scripts/eco_budget.tcl`` counts the endpoints and nets that the ECO
        targets would touch on every final layout (410, 0.5% of the
-       instances, on the layout of run clock-repair). The ECO stage, in
-       two repair rounds, changed 1,931 cells (2.57%) on that layout (run
-       eco-slew-update), within the 4% and with hold buffers at 6.28% of
-       the cell area. Its sign-off run met hold and setup, and left 4
-       data pins of one net at 100.2 ps at SS against 100 ps. Open until
-       the ECO is signed off.
+       instances, on the layout of run clock-repair; 402 on that of run
+       signoff-empty). The ECO stage, in two repair rounds, changed 1,931
+       cells (2.57%) on the first (run eco-slew-update), within the 4% and
+       with hold buffers at 6.28% of the cell area. Its sign-off run met
+       hold and setup, and left 4 data pins of one net at 100.2 ps at SS
+       against 100 ps. On the base of run signoff-empty it changed 1,935
+       cells (2.58%, hold buffers 6.18%), met hold (+2.54 ps at FF) and
+       setup (+4.97 ps), and left 15 pins of two nets over 100 ps at SS
+       (113.1 ps), which its second round had read at 97.9 ps or less
+       before its route. Open until the ECO is signed off.
    * - R8
      - A head read and a configuration write meet on one table in one cycle
        under the fallback that reads the tables in cycle 0.

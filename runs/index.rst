@@ -78,6 +78,9 @@ same, slew pass on a full update          ECO           +5.98     -           +3
 same, third round by hand (partial run)   ECO           +5.90     -           +3.03      -         0    -            55,742  eco-trial
 one make signoff from empty (2ede906)     final         +0.11     0           +2.67      -         0    23,702       55,742  signoff-empty
 same, base sign-off run (rebuilt fails)   sign-off      +0.17     0           +2.67      -         0    23,702       55,742  signoff-empty
+same, ECO in two rounds                   ECO           +4.97     -           +2.54      -         0    -            55,742  signoff-empty
+same, ECO sign-off run (slew open)        sign-off      +4.97     -           +2.54      -         0    -            55,742  signoff-empty
+same, base sign-off, views committed      sign-off      +0.17     0           +2.67      -         0    23,702       55,742  signoff-empty
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

@@ -35,7 +35,9 @@ extraction, clock stage, extraction         26 min 50 s   about 20 min
 post-route repair and its route             28 min 5 s    about 26 min
 GDS, views, flow timing reports             12 min 44 s   12 min
 base sign-off run beside its own checks     19 min 1 s    20 min
-base part of the call                       4 h 41 min    -
+ECO build (``make eco``)                    1 h 16 min    1 h 19 min
+ECO sign-off run beside its own checks      18 min 47 s   22 min
+whole call                                  6 h 16 min    -
 ==========================================  ============  ==============
 
 The earlier figures are those of the runs that built the layouts of runs
@@ -43,9 +45,10 @@ clock-repair and eco-slew-update stage by stage. Detailed routing is the
 largest part: passes of 31.3, 46.2, 21.9 and 9.0 min (14,827, 1,159, 505
 and 4 violations after them), then 42 short passes that left 2 and took
 6 min in all, at 33.6 GB at most. The base's part of the call took
-4 h 41 min at 14 threads; with the ECO build and its sign-off of the
-earlier runs (1 h 41 min) the call comes to about 6 h 20 min, against the
-5 h that it is to fit in.
+4 h 41 min and the whole call 6 h 16 min 37 s (22,597 s) at 14 threads,
+against the 5 h that it is to fit in: not met. Detailed routing alone
+(1 h 56 min) and the ECO's two routes are the parts that a shorter flow
+has to cut.
 
 2. Where this run departs from the earlier layouts
 ==================================================
@@ -102,8 +105,9 @@ The base's sign-off run (``signoff run signoff/ipu.toml -j 14
 
 The committed Liberty views were those of run clock-repair's layout, which
 this run does not repeat (section 2); the LEF abstract is the same. The
-views of this run are now committed (``views/ipu``), so that they equal
-what the commit builds at 14 threads. Every other figure of the base:
+views of this run are now committed (``views/ipu``, commit c9b0d1d), so
+that they equal what the commit builds at 14 threads. Every other figure
+of the base:
 
 =====================================  ==================  ==================
 figure                                 clock-repair        signoff-empty
@@ -134,3 +138,96 @@ worst pin at SS is the crossbar output leaf buffer's input,
 (98.8 ps before the clock stage routed its net again). Insertion delay
 min / mean / max: 499.7 / 545.6 / 569.5 ps at SS, 373.7 / 406.6 /
 423.1 ps at TT, 301.5 / 327.9 / 344.6 ps at FF.
+
+4. ECO revision
+===============
+
+``make eco`` ran its two rounds on this base (74,965 standard cells, so
+the 4% allows 2,998 changed cells):
+
+.. code-block:: text
+
+   eco start: hold at fast   283 endpoints under 10 ps, worst -2.33 ps, -246.4 ps in all
+   eco start: data slew over 100 ps at 279 pins on 120 nets, worst 131.7 ps
+   eco round 1: 1852 new, 11 resized, 0 moved, 0 removed cells; 1863 changed, 2.49% of 74965 base cells (limit 4%)
+   eco: 6391 nets to route again (3696 on changed pins, 2568 beside changed cells, 127 with stubs in a pin), 4539 wires removed
+   (round 2, on round 1's routed layout and its own extraction)
+   eco start: hold at fast     8 endpoints under 10 ps, worst -9.48 ps, -45.8 ps in all
+   eco start: data slew over 100 ps at 43 pins on 11 nets, worst 107.5 ps
+   eco repair: data slew over 100 ps at 0 pins on 0 nets, worst 97.9 ps
+   eco round 2: 51 new, 21 resized, 0 moved, 1 removed cells; 72 changed, 0.10% of 74965 base cells (limit 4%)
+   eco: 384 nets to route again (152 on changed pins, 126 beside changed cells, 106 with stubs in a pin), 332 wires removed
+
+Round 1's route ended with 0 violations after 11,099, 310, 71, 4, 4;
+round 2's after 1,619, 40, 4. The ECO's sign-off run (18 min 47 s):
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 4 items passed, 2 s
+           fail views/ipu_eco/ipu_ff.lib: 1006 entries differ from build/ipu_eco/views/ipu_ff.lib: ...
+   OPEN  electrical   7 of 13 items passed, 301 s
+           fail slew/func/SS: 14 pins over; worst _74307_/B 0.1131 ns (at most 0.1), _74070_/B 0.113 ns (at most 0.1) [open: ...]
+           fail slew/func/TT: 5 pins over; worst _67059_/B 0.1035 ns (at most 0.1), _67173_/B 0.1034 ns (at most 0.1) [open: ...]
+           fail slew/func/FF: 8 pins over; worst _67059_/B 0.107 ns (at most 0.1), _67173_/B 0.107 ns (at most 0.1) [open: ...]
+   SIGNOFF FAIL ipu_eco (not signed off): 28 passed; failed: rebuilt; open: electrical; not applicable: antenna, levels, faults, record
+
+``rebuilt`` failed for the same reason as the base's (views of run
+eco-slew-update committed); this run's ECO views are now committed. The
+pins over 100 ps at SS (15 in the timing report, 14 counted as distinct
+by the check) lie on two nets, read with ``openroad`` on the ECO's final
+database:
+
+.. code-block:: text
+
+   _74307_/B (and 5 more)  net14145  driver place14145 BUFx5_ASAP7_75t_L    12 loads, pins over 73.9 x 6.5 um   113.1 ps
+   _67059_/B (and 7 more)  net12386  driver place12386 BUFx10_ASAP7_75t_SL  16 loads, pins over 39.5 x 20.5 um  104.2 ps
+
+Neither net is named among the repeaters of either round, and round 2
+read every data pin at 97.9 ps or less on round 1's extracted layout.
+Both nets kept the base's wires through round 1 and were routed again by
+round 2 (read from the three databases: their stored wires went from 357
+to 588 entries and from 383 to 359), without a slew reading after that
+route. It is the cause of the earlier misses
+as well (runs/eco-trial.rst sections 10 and 11): a round judges slew
+before its own route and nothing judges it after. The figures of the
+ECO against its base:
+
+=====================================  ==================  ==================
+figure                                 eco-slew-update     signoff-empty
+=====================================  ==================  ==================
+setup, func, SS                        +5.98 ps            +4.97 ps
+hold, FF, 10 ps uncertainty            +3.03 ps            +2.54 ps
+data transition over 100 ps, SS        4 pins, 100.2 ps    15 pins, 113.1 ps
+data transition over 100 ps, TT / FF   0 / 0               5, 103.5 / 8, 107.0
+register clock pin slew, TT            51.5 ps             56.6 ps
+port register skew, SS / TT / FF       17.8 / 16.6 / 16.7  24.3 / 16.8 / 16.8
+frozen kinds, macro places             0 changes, pass     0 changes, pass
+own: changed cells                     1,931 (2.57%)       1,935 (2.58%)
+own: SLVT share, hold buffer area      2.44%, 6.28%        2.46%, 6.18%
+own: clock slew, SS                    64.4 ps             77.2 ps
+own: scan shift, four-state reset      pass, pass          pass, pass
+cells, final                           77,064              76,867
+power at TT, workload test             91.03 mW            91.02 mW
+=====================================  ==================  ==================
+
+5. Sign-off of the base with its views committed
+================================================
+
+After commit c9b0d1d, which commits this run's base views and changes no
+stage input, the base's sign-off run was repeated on this run's build
+(``signoff run signoff/ipu.toml -j 14 --record --out
+build/signoff/ipu_views``, a checkout of c9b0d1d whose ``build`` link
+named this run's folder):
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   ...
+   SIGNOFF PASS ipu: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every figure equals the first run's (setup +0.17 ps, hold +2.67 ps, the
+same 16 figures written to ``runs/signoff.csv``). The ECO's sign-off run
+was not repeated with its views committed: its electrical check stays
+open (section 4), so its verdict would not be a pass. A second call of
+``make signoff`` at a commit with these views committed has not been
+run.

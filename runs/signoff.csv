@@ -3,31 +3,31 @@ ipu,bench_cycles,3113
 ipu,bench_head_rate_pct,100
 ipu,bench_latency_cycles,7
 ipu,bench_throughput_pct,100
-ipu,cell_area_um2,10675.1
+ipu,cell_area_um2,10654.9
 ipu,core_area_um2,52464.7
 ipu,die_area_um2,52970.9
 ipu,excepted_endpoints,0
 ipu,exceptions,2
-ipu,hold_slack_ns,0.00212
+ipu,hold_slack_ns,0.002669
 ipu,period_ns,1
-ipu,power_mw,90.9251
-ipu,setup_slack_ns,0.00077
+ipu,power_mw,90.8953
+ipu,setup_slack_ns,0.000173
 ipu,synth_cells,55742
 ipu,timed_endpoints,51380
-ipu,wire_length_um,731788
+ipu,wire_length_um,729767
 ipu_eco,bench_cycles,3113
 ipu_eco,bench_head_rate_pct,100
 ipu_eco,bench_latency_cycles,7
 ipu_eco,bench_throughput_pct,100
-ipu_eco,cell_area_um2,10875.8
+ipu_eco,cell_area_um2,10854.1
 ipu_eco,core_area_um2,52464.7
 ipu_eco,die_area_um2,52970.9
 ipu_eco,excepted_endpoints,0
 ipu_eco,exceptions,2
-ipu_eco,hold_slack_ns,0.00303
+ipu_eco,hold_slack_ns,0.00254
 ipu_eco,period_ns,1
-ipu_eco,power_mw,91.033
-ipu_eco,setup_slack_ns,0.005982
-ipu_eco,synth_cells,75140
+ipu_eco,power_mw,91.02
+ipu_eco,setup_slack_ns,0.004965
+ipu_eco,synth_cells,74965
 ipu_eco,timed_endpoints,51380
-ipu_eco,wire_length_um,731944
+ipu_eco,wire_length_um,730156

@@ -7,16 +7,15 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 
 ![Routed tile](doc/ipu_layout.png)
 
-The base revision `ipu` gives **SIGNOFF PASS** on the final layout of run clock-repair (29 checks, among them slack,
-electrical, clocks, DRC, LVS, routing, IR drop and the committed views), and every own check passes on it, the clock
-slew at every pin of the tree included. One `make signoff THREADS=14` from an empty build folder at commit 2ede906
-(run signoff-empty, runs/signoff-empty.rst) built a layout of its own, since the layouts before had come from a clock
-tree stage run at 6 threads: its base passed 28 checks and every own check (setup +0.17 ps, hold +2.67 ps), and failed
-only `rebuilt`, as the committed Liberty views were those of run clock-repair. The views of that run are now
-committed. The ECO revision `ipu_eco` is not signed off: on the base of run clock-repair
-its repair rounds meet hold with 10 ps of uncertainty and setup, and 29 checks pass, but 4 data pins of one net stay
-at 100.2 ps at SS against 100 ps (run eco-slew-update, `SIGNOFF OPEN ipu_eco`); a third repair round put 3 other pins
-at 105.7 ps (runs/eco-trial.rst sections 10 and 11). The picture shows the base's final layout of run clock-repair
+One `make signoff THREADS=14` from an empty build folder at commit 2ede906 built and judged both revisions in
+6 h 16 min (run signoff-empty, runs/signoff-empty.rst). Its base passed 28 sign-off checks and every own check (setup
++0.17 ps, hold +2.67 ps, clock slew at every pin of the tree 75.0 ps at SS against 80 ps) and failed only `rebuilt`:
+the committed Liberty views were those of an earlier layout, run clock-repair, whose clock tree stage had run at 6
+threads. Its views are now committed, and the base's sign-off run on the same layout then gave **SIGNOFF PASS ipu: 29 passed**
+(runs/signoff-empty.rst section 5). The ECO revision `ipu_eco` is not signed off: on that base it meets hold with
+10 ps of uncertainty (+2.54 ps) and setup (+4.97 ps) and passes every own check, but 15 data pins of two nets that its
+second round routed again stand at up to 113.1 ps at SS against 100 ps (`ipu_eco:electrical` in signoff/pending; best of
+four attempts 100.2 ps on 4 pins, run eco-slew-update). The picture shows the base's final layout of run signoff-empty
 (`make picture`).
 
 The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a 281.88 x 187.92 um box (52,970.9 um2,
@@ -29,42 +28,47 @@ only the nets whose pins changed (runs/route-time.rst, sections 3 to 8).
 
 ## Targets and results
 
-The table gives each target of the specification against the figures measured on the final layouts, the base's of
-run clock-repair and the ECO's of run eco-slew-update (two repair rounds), from the sign-off command and the project's own checks of those
-runs. Figures that rest on the SRAM macros' typical-only views are estimates.
+The table gives each target of the specification against the figures measured on the final layouts of run
+signoff-empty (one `make signoff` from an empty build folder at commit 2ede906, 14 threads), from the sign-off
+command and the project's own checks of that run. Figures that rest on the SRAM macros' typical-only views are
+estimates.
 
-| target | limit | `ipu` (run clock-repair) | `ipu_eco` (run eco-slew-update) |
+| target | limit | `ipu` (run signoff-empty) | `ipu_eco` (run signoff-empty) |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +0.77 ps (func; shift +5.56 ns) | +5.98 ps (func; shift +5.53 ns) |
-| hold at SS and FF, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +2.12 ps at FF | +3.03 ps at FF |
-| max transition, data | 150 ps (base), 100 ps (ECO) | 0 pins over; worst 118.6 ps at SS | 4 pins of one net over at SS (100.2 ps), 0 at TT and FF |
-| clock pin transition, registers | 60 ps at TT | 44.4 ps, 0 of 11,292 over | 51.5 ps, 0 of 11,292 over |
-| clock transition, every tree pin (own check) | 80 ps at SS, TT and FF | 64.7 / 57.2 / 54.5 ps | 64.4 / 57.1 / 54.5 ps |
-| port register skew to the mean | 50 ps at SS, TT and FF | 19.4 / 16.4 / 16.4 ps, 0 of 984 over | 17.8 / 16.6 / 16.7 ps, 0 of 984 over |
-| changed cells (own check) | 4% of the base's 75,140 | - | 1,931 (2.57%) |
-| SLVT share (own check) | <= 32% of cells | 2.48% | 2.44% |
-| hold buffers (own check) | < 8% of cell area | 4.76% (4,977 buffers) | 6.28% (6,692 buffers) |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +0.17 ps (func; shift +5.55 ns) | +4.97 ps (func; shift +5.53 ns) |
+| hold at SS and FF, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +2.67 ps at FF | +2.54 ps at FF |
+| max transition, data | 150 ps (base), 100 ps (ECO) | 0 pins over; worst 131.7 ps at SS | **15 pins of two nets over at SS (113.1 ps), 5 at TT (103.5 ps), 8 at FF (107.0 ps)** |
+| clock pin transition, registers | 60 ps at TT | 35.1 ps, 0 of 11,292 over | 56.6 ps, 0 of 11,292 over |
+| clock transition, every tree pin (own check) | 80 ps at SS, TT and FF | 75.0 / 58.9 / 51.8 ps | 77.2 / 60.6 / 55.4 ps |
+| port register skew to the mean | 50 ps at SS, TT and FF | 21.7 / 15.7 / 16.1 ps, 0 of 984 over | 24.3 / 16.8 / 16.8 ps, 0 of 984 over |
+| changed cells (own check) | 4% of the base's 74,965 | - | 1,935 (2.58%) |
+| SLVT share (own check) | <= 32% of cells | 2.47% | 2.46% |
+| hold buffers (own check) | < 8% of cell area | 4.69% (4,899 buffers) | 6.18% (6,578 buffers) |
 | static IR drop | <= 2.5% per rail | VDD 1.69%, VSS 1.66% | VDD 1.69%, VSS 1.66% |
-| power at TT, workload test | reported | 90.93 mW | 91.03 mW |
+| power at TT, workload test | reported | 90.90 mW | 91.02 mW |
 | head latency, pins to pins | <= 7 cycles | 7 cycles | 7 cycles |
 | throughput, head decisions | >= 99.5% | 100%, 100% | 100%, 100% |
 | scan shift, four-state reset (own checks) | pass | 8 chains, 7,084 cycles; pass | 8 chains, 7,084 cycles; pass |
 | frozen logic, tree, ports, pins, outline, macros | no change | - | 0 changes; 10 macros in place |
-| detailed routing, DRC, LVS | clean | pass; 731.8 mm of wire | pass; 731.9 mm of wire |
-| cells | about 50,000 | 55,742 synthesized, 75,140 final | 77,064 final |
+| detailed routing, DRC, LVS | clean | pass; 729.8 mm of wire | pass; 730.2 mm of wire |
+| committed views equal the built ones | `rebuilt` | failed in the run (views of run clock-repair); pass on its views, committed since (second sign-off run, same layout) | failed in the run (views of run eco-slew-update); this run's views now committed, not judged again |
+| cells | about 50,000 | 55,742 synthesized, 74,965 final | 76,867 final |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | same bench |
 | line and branch coverage | 90% | 100%, 100% | same bench |
 
 ## Worst paths on the final layouts
 
-From the sign-off runs (extracted parasitics, 5% derates):
+From the sign-off runs of run signoff-empty (extracted parasitics, 5% derates):
 
 | revision | check | corner | slack | from | to |
 |---|---|---|---|---|---|
-| `ipu` | setup, func | SS | +0.77 ps | `u_route.u_local_table.local_table.u_macro` (`rd_out[3]`) | `u_route.s3_minimal_base[8]` |
-| `ipu` | hold, both modes | FF | +2.12 ps | `u_vc_buffer.u_route_queue.gen_vc[2].gen_entry[45].route_q[4]` | `gen_entry[95].route_q[6]` (`SI`) |
-| `ipu_eco` | setup, func | SS | +5.98 ps | `u_route.s2_view_vc[14]` | `u_route.s3_minimal_base[4]` |
-| `ipu_eco` | hold, both modes | FF | +3.03 ps | `cfg_own_group[5]` | `u_write_path.s3_flit[13]` (`SI`) |
+| `ipu` | setup, func | SS | +0.17 ps | input `xb_grant[2]` | `u_vc_buffer.u_bank_v2_odd.u_macro/addr_in[3]` |
+| `ipu` | hold, both modes | FF | +2.67 ps | `u_vc_buffer.u_xbar_if.gen_vc[0].u_request.next_head_q` | `u_vc_buffer.u_route_queue.gen_vc[0].gen_entry[103].route_q[2]` (`SI`) |
+| `ipu_eco` | setup, func | SS | +4.97 ps | `u_route.s2_view_vc[15]` | `u_route.s3_candidate_base[4]` |
+| `ipu_eco` | hold, both modes | FF | +2.54 ps | `u_route.u_congestion.column[35].port_entries[26]` | `u_route.u_congestion.broadcast_data[66]` (`SI`) |
+
+The earlier layouts, built stage by stage, gave SIGNOFF PASS on the base (run clock-repair, setup +0.77 ps, hold
++2.12 ps) and SIGNOFF OPEN on the ECO with 4 pins at 100.2 ps (run eco-slew-update); runs/index.rst lists them.
 
 ## What is closed and what is open
 
@@ -72,25 +76,36 @@ Closed: the specification, the review table, both Murphi models, the full RTL, t
 coverage (in CI) and mutants, constraints by mode, RTL freeze and the outline, the clock tree with the macros on
 clock buffers of their own, global routing with no overflow, detailed routing and the post-route repair with no
 violation, GDS and views of both revisions with a hand-off manifest (`make handoff`), and the scripts for the own
-sign-off checks and `make signoff`, each seen to fail on planted faults. The base revision is signed off by the
-sign-off command on the final layout of run clock-repair, and passes every own check.
+sign-off checks and `make signoff`, each seen to fail on planted faults, and one `make signoff` from an empty build
+folder recorded to `runs/signoff.csv` (run signoff-empty). The base revision's layout of that run passes every own
+check and, with its views committed, gives SIGNOFF PASS (29 checks) on the same layout.
 
 Open:
-- the ECO revision: 4 data pins of one net at 100.2 ps at SS against 100 ps (run eco-slew-update, the route queue's
-  write data into `route_q[7]` of VC 2), after two repair rounds whose estimate read every data pin at 97.9 ps or less.
-  A third round on the second round's routed layout put 3 other pins at 105.7 ps (run eco-third-round, runs/eco-trial.rst
-  section 11), so the stage stays at two rounds. Three attempts have missed the limit by 0.2 to 5.7 ps on a few pins;
-  listed in `signoff/pending` with the best figure;
-- one `make signoff` from an empty build folder, in one call, within 5 h: run signoff-empty took 4 h 41 min for the
-  base alone at 14 threads (detailed routing 1 h 56 min), about 6 h 20 min with the ECO, and its base sign-off failed
-  on the committed views of an earlier layout (above);
-- release 1.0, which waits for that run with both revisions signed off.
+- the ECO revision: 15 data pins of two nets over 100 ps at SS on the base of run signoff-empty (113.1 ps; 103.5 ps
+  at TT, 107.0 ps at FF), on nets that the second repair round routed again after it had read them at 97.9 ps or less.
+  The best of four attempts is run eco-slew-update, 4 pins of one net at 100.2 ps on the earlier base; a third round
+  put 3 other pins at 105.7 ps (runs/eco-trial.rst sections 10 and 11). Each round judges slew before its own route
+  and nothing judges it after. Listed in `signoff/pending`;
+- one `make signoff` from an empty build folder within 5 h: run signoff-empty took 6 h 16 min at 14 threads (the base
+  4 h 41 min, of it detailed routing 1 h 56 min; the ECO and its sign-off 1 h 35 min), and its base sign-off run failed
+  `rebuilt` on the committed views of an earlier layout (section above); a second call at a commit with this run's
+  views committed has not been run;
+- `signoff run --release`, which is for both revisions signed off, has not been run.
+
+## Release 1.0
+
+Release 1.0 hands off the layouts of run signoff-empty, built by one `make signoff THREADS=14` from an empty build
+folder at commit 2ede906, with their LEF and Liberty views committed under `views/` (commits c9b0d1d and the one that
+adds this section, tagged `v1.0`). Closed: the RTL, the bench, coverage and mutants, the constraints, the full flow to
+GDS, both revisions' hand-off views (`make handoff`) and notes (doc/integration.rst), and the base revision, which
+gives SIGNOFF PASS on the layout of run signoff-empty with its views committed. Open: the ECO revision is not signed off (data transition over 100 ps on 15 pins, listed in
+`signoff/pending`), the flow takes 6 h 16 min against 5 h, and `signoff run --release` was not run, since the ECO
+revision does not pass.
 
 The ECO revision (10 ps of hold uncertainty, 100 ps of data transition) is a stage on the base's final layout, `make
 eco`, with its own sign-off configuration `signoff/ipu_eco.toml`. It repairs in two rounds: round 1 on the base's
 layout and parasitics, round 2 on round 1's routed layout and its own extraction, each followed by a route of the nets
-it touched. `runs/signoff.csv` holds the figures of the sign-off runs of clock-repair and
-eco-slew-update. The tile is
+it touched. `runs/signoff.csv` holds the figures of the sign-off runs of run signoff-empty. The tile is
 one flat level, so flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
 (doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route under the
 deadlock-free VC rule.
@@ -140,9 +155,8 @@ then the latency from the bench figure. It then builds the ECO revision (`make e
 signoff/ipu_eco.toml --record` beside the same own checks on the ECO's final layout, with its changed-cell share
 (`scripts/eco_changes.tcl`, 4%) and the macros' places against the base (`scripts/macro_places.tcl`). The ECO waits
 for the base's sign-off run, since its router (36 GB) and that run (20 GB) do not fit in memory together. It prints
-one line per check and fails unless every check passes. From an empty build folder it is estimated at about 6 h 15 min
-at 14 threads (section "What is closed and what is open"); a stopped build resumes at the first stage whose inputs
-changed.
+one line per check and fails unless every check passes. From an empty build folder it took 6 h 16 min
+at 14 threads (run signoff-empty); a stopped build resumes at the first stage whose inputs changed.
 
 Stages, each a target with its checkpoint in `build/ipu/` and redone when the content of its inputs changes: `make
 synth`, `floorplan`, `pdn`, `place`, `cts` (clock tree and repair), `grt` (global routing and repair), `route`
