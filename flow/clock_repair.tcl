@@ -255,7 +255,10 @@ if {[dict size $reroute] > 0} {
   set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_min_layer-$max_signal_layer
   global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/clock_repair_congestion.rpt
   set_thread_count $::env(THREADS)
-  detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+  # As in the route stage, 24 passes: the markers left there stay to the
+  # post-route repair, which routes their nets again (in run signoff-empty
+  # this route spent passes 4 to 63, about 5 min, on the route stage's 2)
+  detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter 24 -verbose 1
   if {![design_is_routed]} {
     error "clock_repair.tcl: unrouted nets remain"
   }

@@ -423,8 +423,16 @@ unset_clock_uncertainty -hold [get_pins $macro_clock_names]
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-optimize_mirroring
 check_placement -verbose
+
+# The cells are mirrored for wire length at the start of the global-route
+# stage (grt.tcl), not here. Mirrored in this session, after the tree and
+# the repairs, the same legalized placement gave other databases from run
+# to run at 14 threads (29,157, 29,159 and 29,160 cells mirrored; the
+# database before the mirroring equal in two runs), so that no two builds
+# from an empty folder had the same tree stage. Mirrored in a session that
+# has only read the database, it gave the same database in three runs, at 1
+# and 14 threads (29,158 cells, wire length -1.4%).
 
 # --------------------------------------------------------------------------
 # Reports

@@ -6,6 +6,11 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_db $build_dir/4_cts.odb
 
+# Cells mirrored about their vertical axis where that shortens their nets,
+# first thing in the session, where it repeats from run to run (see the end
+# of cts.tcl)
+optimize_mirroring
+
 # --------------------------------------------------------------------------
 # Corners and constraints
 # --------------------------------------------------------------------------

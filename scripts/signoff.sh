@@ -10,6 +10,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-4}
+# Make jobs for the views of a revision. The stages up to the final layout
+# depend each on the one before and run one at a time whatever the number;
+# the GDS, the abstract, the parasitics, the timing model of each corner,
+# the constraints of each mode and the flow's timing reports run side by
+# side.
+view_jobs=${VIEW_JOBS:-4}
 build=${BUILD_DIR:-build/ipu}
 views=$build/views
 logs=$build/checks
@@ -103,10 +109,10 @@ budget_row() {
 # --------------------------------------------------------------------------
 
 step_build() {
-  if run build make gds views report THREADS="$threads"; then
-    record build - pass "make gds views report"
+  if run build make -j "$view_jobs" gds views report THREADS="$threads"; then
+    record build - pass "make -j $view_jobs gds views report"
   else
-    record build - FAIL "make gds views report stopped, log in $logs/build.log"
+    record build - FAIL "make -j $view_jobs gds views report stopped, log in $logs/build.log"
   fi
 }
 
@@ -215,10 +221,10 @@ step_latency() {
 
 step_build_eco() {
   log_dir=$eco_logs
-  if run build_eco make eco THREADS="$threads"; then
-    record "ECO build" - pass "make eco"
+  if run build_eco make -j "$view_jobs" eco THREADS="$threads"; then
+    record "ECO build" - pass "make -j $view_jobs eco"
   else
-    record "ECO build" - FAIL "make eco stopped, log in $eco_logs/build_eco.log"
+    record "ECO build" - FAIL "make -j $view_jobs eco stopped, log in $eco_logs/build_eco.log"
   fi
 }
 
