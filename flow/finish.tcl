@@ -120,7 +120,11 @@ unset_clock_uncertainty -hold [get_pins $macro_clock_names]
 # +3.74 ps on this estimate and the routed result was -0.04 ps at sign-off
 # on one endpoint (run signoff-threshold-swaps); with 8 ps, 61 swaps
 # reached +8.57 ps and the routed result +0.84 ps (run signoff-swap-margin).
-repair_timing -setup -sequence vt_swap -setup_margin 8 -skip_pin_swap -skip_last_gasp
+# On the layout of c536783, 40 swaps reached +8.01 ps and the routed result
+# was -3.48 ps at sign-off on 2 endpoints, the local table's read into
+# u_route.s3_minimal_base (run repeat-base): 11.5 ps under the estimate.
+# The margin is 16 ps.
+repair_timing -setup -sequence vt_swap -setup_margin 16 -skip_pin_swap -skip_last_gasp
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 2
 }
