@@ -81,6 +81,10 @@ same, base sign-off run (rebuilt fails)   sign-off      +0.17     0           +2
 same, ECO in two rounds                   ECO           +4.97     -           +2.54      -         0    -            55,742  signoff-empty
 same, ECO sign-off run (slew open)        sign-off      +4.97     -           +2.54      -         0    -            55,742  signoff-empty
 same, base sign-off, views committed      sign-off      +0.17     0           +2.67      -         0    23,702       55,742  signoff-empty
+second call from empty (99c9565)          clock tree    -18.98    -222.9      -2.75      -         -    23,333       55,742  flow-repeat
+tree stage, mirroring moved (c536783)     clock tree    -22.70    -291.4      -3.50      -         -    23,333       55,742  flow-repeat
+base of c536783 (repeat-base)             final         -3.48     -4.23       +2.54      -         0    23,722       55,742  flow-repeat
+same, sign-off run (slack, rebuilt fail)  sign-off      -3.48     -4.23       +2.54      -         0    23,722       55,742  flow-repeat
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

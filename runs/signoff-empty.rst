@@ -61,7 +61,9 @@ cells here against 29,159 there (HPWL 618,689.8 um against 618,690.1 um;
 the stage's worst setup and hold, -18.98 ps and -2.75 ps, are the same).
 Every later stage therefore made a layout of its own. With one thread
 count for every stage, a second call at the same commit and 14 threads
-repeats this one.
+was expected to repeat this one. It did not: the mirroring at the end of
+the tree stage differs from run to run at the same thread count
+(runs/flow-repeat.rst sections 1 and 2).
 
 - Global route: worst setup after the first repair round -117.69 ps (the
   earlier build -89.31 ps), at the end -47.22 ps setup and -3.08 ps hold

@@ -9,14 +9,20 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 
 One `make signoff THREADS=14` from an empty build folder at commit 2ede906 built and judged both revisions in
 6 h 16 min (run signoff-empty, runs/signoff-empty.rst). Its base passed 28 sign-off checks and every own check (setup
-+0.17 ps, hold +2.67 ps, clock slew at every pin of the tree 75.0 ps at SS against 80 ps) and failed only `rebuilt`:
-the committed Liberty views were those of an earlier layout, run clock-repair, whose clock tree stage had run at 6
-threads. Its views are now committed, and the base's sign-off run on the same layout then gave **SIGNOFF PASS ipu: 29 passed**
-(runs/signoff-empty.rst section 5). The ECO revision `ipu_eco` is not signed off: on that base it meets hold with
-10 ps of uncertainty (+2.54 ps) and setup (+4.97 ps) and passes every own check, but 15 data pins of two nets that its
-second round routed again stand at up to 113.1 ps at SS against 100 ps (`ipu_eco:electrical` in signoff/pending; best of
-four attempts 100.2 ps on 4 pins, run eco-slew-update). The picture shows the base's final layout of run signoff-empty
-(`make picture`).
++0.17 ps, hold +2.67 ps, clock slew at every pin of the tree 75.0 ps at SS against 80 ps) and failed only `rebuilt`
+on views committed from an earlier layout; with its own views committed, the base's sign-off run on that layout gave
+**SIGNOFF PASS ipu: 29 passed** (runs/signoff-empty.rst section 5). A second call did not repeat that layout: the cell
+mirroring at the end of the clock tree stage gave another database from run to run at the same thread count. The
+mirroring now runs first in the global-route stage, where it repeats, and the tree stage gives the same database in
+every run (runs/flow-repeat.rst, sections 1 and 2). The layout that the current flow builds from an empty folder is
+that of run repeat-base (section 5 there); its first build missed setup by 3.48 ps on two reads of the local table,
+and the post-route repair's threshold swaps now keep 16 ps of margin instead of 8. The committed views are still those
+of run signoff-empty, so `rebuilt` fails on any build of this commit until the views of its layout are committed. The
+ECO revision `ipu_eco` is not signed off: on the base of run signoff-empty it meets hold with 10 ps of uncertainty
+(+2.54 ps) and setup (+4.97 ps) and passes every own check, but 15 data pins of two nets that its second round routed
+again stand at up to 113.1 ps at SS against 100 ps (`ipu_eco:electrical` in signoff/pending; best of four attempts
+100.2 ps on 4 pins, run eco-slew-update). The picture shows the base's final layout of run signoff-empty (`make
+picture`).
 
 The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a 281.88 x 187.92 um box (52,970.9 um2,
 notch 112.752 x 93.96 um), 53.3% placed utilization over the L. One RTL change has been made since, with its reason
@@ -86,10 +92,14 @@ Open:
   The best of four attempts is run eco-slew-update, 4 pins of one net at 100.2 ps on the earlier base; a third round
   put 3 other pins at 105.7 ps (runs/eco-trial.rst sections 10 and 11). Each round judges slew before its own route
   and nothing judges it after. Listed in `signoff/pending`;
-- one `make signoff` from an empty build folder within 5 h: run signoff-empty took 6 h 16 min at 14 threads (the base
-  4 h 41 min, of it detailed routing 1 h 56 min; the ECO and its sign-off 1 h 35 min), and its base sign-off run failed
-  `rebuilt` on the committed views of an earlier layout (section above); a second call at a commit with this run's
-  views committed has not been run;
+- one `make signoff` from an empty build folder that gives SIGNOFF PASS on the base, within 5 h: run signoff-empty
+  took 6 h 16 min at 14 threads (the base 4 h 41 min, of it detailed routing 1 h 56 min; the ECO and its sign-off
+  1 h 35 min), and a second call would not have repeated its layout (runs/flow-repeat.rst). The flow now repeats from
+  the tree stage on, builds the views in parallel and stops the router's first routes after 24 passes: about 27 min
+  less, still about 50 min over 5 h, most of the rest in the router's first passes and in the two full passes that each
+  of its four incremental routes makes (runs/flow-repeat.rst section 3). The base that the current flow builds has not
+  yet passed its sign-off run (run repeat-base: setup -3.48 ps on 2 endpoints before the repair's margin was raised),
+  and its views are not committed;
 - `signoff run --release`, which is for both revisions signed off, has not been run.
 
 ## Release 1.0
@@ -143,9 +153,9 @@ The full build and sign-off, outside CI:
 
     make signoff THREADS=14
 
-The committed views are those that `THREADS=14` builds: the clock tree stage's detailed placement depends on the
-thread count, so another count builds another layout, whose Liberty views the sign-off run's `rebuilt` check then
-rejects (runs/signoff-empty.rst section 2).
+Run it at `THREADS=14`: the global-route stage gives the same database at 1 and 14 threads and the tree stage the
+same in every run at 14, but the other stages have been repeated at 14 threads only, and the sign-off run's `rebuilt`
+check rejects views of another layout (runs/flow-repeat.rst section 2).
 
 It builds the tile to GDS and the hand-off views, then runs `signoff run signoff/ipu.toml --record` and, beside it,
 the project's own checks on the final layout: scan shift through every chain, the four-state reset check on the final
@@ -154,9 +164,10 @@ corner and mode (`scripts/clock_tree_report.tcl`, 80 ps) and the ECO budget coun
 then the latency from the bench figure. It then builds the ECO revision (`make eco`), and runs `signoff run
 signoff/ipu_eco.toml --record` beside the same own checks on the ECO's final layout, with its changed-cell share
 (`scripts/eco_changes.tcl`, 4%) and the macros' places against the base (`scripts/macro_places.tcl`). The ECO waits
-for the base's sign-off run, since its router (36 GB) and that run (20 GB) do not fit in memory together. It prints
-one line per check and fails unless every check passes. From an empty build folder it took 6 h 16 min
-at 14 threads (run signoff-empty); a stopped build resumes at the first stage whose inputs changed.
+for the base's sign-off run, since its router (36 GB) and that run (20 GB) do not fit in memory together. Each
+revision's GDS, views and flow reports build with `make -j 4` (`VIEW_JOBS` sets the number). It prints one line per
+check and fails unless every check passes. From an empty build folder it took 6 h 16 min at 14 threads at commit
+2ede906 (run signoff-empty); a stopped build resumes at the first stage whose inputs changed.
 
 Stages, each a target with its checkpoint in `build/ipu/` and redone when the content of its inputs changes: `make
 synth`, `floorplan`, `pdn`, `place`, `cts` (clock tree and repair), `grt` (global routing and repair), `route`
