@@ -180,3 +180,64 @@ The routed path came out 11.5 ps under the repair's estimate, where the
 earlier layouts had come out 3.8 and 7.7 ps under it (runs/route-time.rst
 section 8). Commit 91442c4 raises the threshold swaps' margin from 8 to
 16 ps.
+
+The post-route repair of 91442c4 was then run alone on the same clock
+stage database and parasitics, with the recipe's command
+(``openroad ... flow/finish.tcl``, 14 threads, 36 min); the recipe's
+earlier commands, the extractions and the clock stage, are unchanged in
+91442c4. Its threshold
+swaps stopped at +11.08 ps on their estimate, short of the 16 ps margin
+on 15 endpoints (74 cells swapped, against 40), and the route of the same
+1,333 nets ended at 0 violations. The views, GDS and flow reports
+(``make -j 4``) and the sign-off run beside the own checks followed
+(01:19:21 to 01:49:46):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   FAIL  rebuilt      1 of 4 items passed
+           fail views/ipu/ipu_ss.lib: 1448 entries differ from build/ipu/views/ipu_ss.lib: ...
+   SIGNOFF FAIL ipu (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+``rebuilt`` failed on the views of run signoff-empty, as it had to; every
+other check passed:
+
+=====================================  ==================  ==================
+figure                                 signoff-empty       repeat-base
+=====================================  ==================  ==================
+setup, func, SS                        +0.17 ps            +3.45 ps
+hold, FF, both modes                   +2.67 ps            +2.54 ps
+register clock pin slew, TT            35.1 ps             43.3 ps
+port register skew, SS                 21.7 ps             21.1 ps
+static drop, VDD                       1.69%               1.69%
+power at TT                            90.90 mW            90.97 mW
+cells, final                           74,965              75,133
+wire                                   729.8 mm            732.8 mm
+=====================================  ==================  ==================
+
+The own checks passed: scan shift (8 chains, 7,084 cycles), four-state
+reset, utilization 52.95% placed, SLVT 2.47% of cells (1,853), hold
+buffers 4.73% of cell area (4,949), clock slew 77.1 ps at SS against
+80 ps, ECO budget 436 (0.6%), latency 7 cycles. The Liberty views of this
+run are committed (``views/ipu``; the LEF is unchanged), and
+``runs/signoff.csv`` holds its base figures; the ECO's rows are still those
+of run signoff-empty.
+
+6. What is open
+===============
+
+- One ``make signoff`` from an empty build folder at this commit. It
+  should repeat the databases of run repeat-base stage by stage (their
+  MD5s are the check) and give SIGNOFF PASS on the base with these views
+  committed. Not run.
+- The ECO revision has not been built on this base; its committed views
+  and figures are those of run signoff-empty, so its ``rebuilt`` fails
+  until it is.
+- The 5 h target: the changes of section 4 take about 27 min off the
+  6 h 16 min of run signoff-empty, by the stage times of run repeat-base
+  and run views-parallel; one call is still about 50 min over. The parts
+  that set the rest are in section 3.
+
+With these views in the worktree, ``signoff run signoff/ipu.toml --only
+rebuilt`` passed 4 of 4 items (a partial run, SIGNOFF PARTIAL); a whole
+sign-off run with them committed has not been run.

@@ -85,6 +85,8 @@ second call from empty (99c9565)          clock tree    -18.98    -222.9      -2
 tree stage, mirroring moved (c536783)     clock tree    -22.70    -291.4      -3.50      -         -    23,333       55,742  flow-repeat
 base of c536783 (repeat-base)             final         -3.48     -4.23       +2.54      -         0    23,722       55,742  flow-repeat
 same, sign-off run (slack, rebuilt fail)  sign-off      -3.48     -4.23       +2.54      -         0    23,722       55,742  flow-repeat
+same, repair margin 16 ps (91442c4)       final         +3.45     0           +2.54      -         0    23,722       55,742  flow-repeat
+same, sign-off run (rebuilt fails)        sign-off      +3.45     0           +2.54      -         0    23,722       55,742  flow-repeat
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

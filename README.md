@@ -15,9 +15,11 @@ on views committed from an earlier layout; with its own views committed, the bas
 mirroring at the end of the clock tree stage gave another database from run to run at the same thread count. The
 mirroring now runs first in the global-route stage, where it repeats, and the tree stage gives the same database in
 every run (runs/flow-repeat.rst, sections 1 and 2). The layout that the current flow builds from an empty folder is
-that of run repeat-base (section 5 there); its first build missed setup by 3.48 ps on two reads of the local table,
-and the post-route repair's threshold swaps now keep 16 ps of margin instead of 8. The committed views are still those
-of run signoff-empty, so `rebuilt` fails on any build of this commit until the views of its layout are committed. The
+that of run repeat-base (section 5 there): its first build missed setup by 3.48 ps on two reads of the local table,
+and with the post-route repair's threshold swaps at 16 ps of margin instead of 8 its sign-off run passed every check
+but `rebuilt` (28 passed; setup +3.45 ps, hold +2.54 ps) and every own check. That run's Liberty views are committed,
+and `rebuilt` passes on them (a partial run); a whole sign-off run with them, and one `make signoff` from an empty
+folder at this commit, have not been run. The
 ECO revision `ipu_eco` is not signed off: on the base of run signoff-empty it meets hold with 10 ps of uncertainty
 (+2.54 ps) and setup (+4.97 ps) and passes every own check, but 15 data pins of two nets that its second round routed
 again stand at up to 113.1 ps at SS against 100 ps (`ipu_eco:electrical` in signoff/pending; best of four attempts
@@ -34,7 +36,9 @@ only the nets whose pins changed (runs/route-time.rst, sections 3 to 8).
 
 ## Targets and results
 
-The table gives each target of the specification against the figures measured on the final layouts of run
+The base's figures on the layout that the current flow builds (run repeat-base) are in runs/flow-repeat.rst
+section 5; they differ from those below by a few ps (setup +3.45 ps, hold +2.54 ps, 75,133 cells). The table gives
+each target of the specification against the figures measured on the final layouts of run
 signoff-empty (one `make signoff` from an empty build folder at commit 2ede906, 14 threads), from the sign-off
 command and the project's own checks of that run. Figures that rest on the SRAM macros' typical-only views are
 estimates.
@@ -97,9 +101,10 @@ Open:
   1 h 35 min), and a second call would not have repeated its layout (runs/flow-repeat.rst). The flow now repeats from
   the tree stage on, builds the views in parallel and stops the router's first routes after 24 passes: about 27 min
   less, still about 50 min over 5 h, most of the rest in the router's first passes and in the two full passes that each
-  of its four incremental routes makes (runs/flow-repeat.rst section 3). The base that the current flow builds has not
-  yet passed its sign-off run (run repeat-base: setup -3.48 ps on 2 endpoints before the repair's margin was raised),
-  and its views are not committed;
+  of its four incremental routes makes (runs/flow-repeat.rst section 3). The base that the current flow builds (run
+  repeat-base) passed every sign-off check but `rebuilt`, on the earlier views, which are now replaced by its own; a
+  call from an empty folder that repeats it and gives SIGNOFF PASS has not been run, and the ECO revision has not been
+  built on this base (its committed views and figures are those of run signoff-empty);
 - `signoff run --release`, which is for both revisions signed off, has not been run.
 
 ## Release 1.0
