@@ -13,8 +13,8 @@ One `make signoff THREADS=14` from an empty build folder at commit 2ede906 built
 on views committed from an earlier layout; with its own views committed, the base's sign-off run on that layout gave
 **SIGNOFF PASS ipu: 29 passed** (runs/signoff-empty.rst section 5). A second call did not repeat that layout: the cell
 mirroring at the end of the clock tree stage gave another database from run to run at the same thread count. The
-mirroring now runs first in the global-route stage, where it repeats, and the tree stage gives the same database in
-every run (runs/flow-repeat.rst, sections 1 and 2). The layout that the current flow builds from an empty folder is
+mirroring now runs first in the global-route stage, where it repeats, and the tree stage gave the same database in
+three runs (runs/flow-repeat.rst, sections 1, 2 and 5). The layout that the current flow builds from an empty folder is
 that of run repeat-base (section 5 there): its first build missed setup by 3.48 ps on two reads of the local table,
 and with the post-route repair's threshold swaps at 16 ps of margin instead of 8 its sign-off run passed every check
 but `rebuilt` (28 passed; setup +3.45 ps, hold +2.54 ps) and every own check. That run's Liberty views are committed,
