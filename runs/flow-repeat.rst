@@ -230,6 +230,8 @@ of run signoff-empty.
   should repeat the databases of run repeat-base stage by stage (their
   MD5s are the check) and give SIGNOFF PASS on the base with these views
   committed. Not run.
+  (Run at commit 3492c68 since, as run signoff-third: it repeated this
+  run's base stage by stage and gave SIGNOFF PASS; runs/signoff-third.rst.)
 - The ECO revision has not been built on this base; its committed views
   and figures are those of run signoff-empty, so its ``rebuilt`` fails
   until it is.

@@ -87,6 +87,8 @@ base of c536783 (repeat-base)             final         -3.48     -4.23       +2
 same, sign-off run (slack, rebuilt fail)  sign-off      -3.48     -4.23       +2.54      -         0    23,722       55,742  flow-repeat
 same, repair margin 16 ps (91442c4)       final         +3.45     0           +2.54      -         0    23,722       55,742  flow-repeat
 same, sign-off run (rebuilt fails)        sign-off      +3.45     0           +2.54      -         0    23,722       55,742  flow-repeat
+one make signoff from empty (3492c68)     final         +3.45     0           +2.54      -         0    23,722       55,742  signoff-third
+same, base sign-off run (SIGNOFF PASS)    sign-off      +3.45     0           +2.54      -         0    23,722       55,742  signoff-third
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

@@ -7,24 +7,17 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 
 ![Routed tile](doc/ipu_layout.png)
 
-One `make signoff THREADS=14` from an empty build folder at commit 2ede906 built and judged both revisions in
-6 h 16 min (run signoff-empty, runs/signoff-empty.rst). Its base passed 28 sign-off checks and every own check (setup
-+0.17 ps, hold +2.67 ps, clock slew at every pin of the tree 75.0 ps at SS against 80 ps) and failed only `rebuilt`
-on views committed from an earlier layout; with its own views committed, the base's sign-off run on that layout gave
-**SIGNOFF PASS ipu: 29 passed** (runs/signoff-empty.rst section 5). A second call did not repeat that layout: the cell
-mirroring at the end of the clock tree stage gave another database from run to run at the same thread count. The
-mirroring now runs first in the global-route stage, where it repeats, and the tree stage gave the same database in
-three runs (runs/flow-repeat.rst, sections 1, 2 and 5). The layout that the current flow builds from an empty folder is
-that of run repeat-base (section 5 there): its first build missed setup by 3.48 ps on two reads of the local table,
-and with the post-route repair's threshold swaps at 16 ps of margin instead of 8 its sign-off run passed every check
-but `rebuilt` (28 passed; setup +3.45 ps, hold +2.54 ps) and every own check. That run's Liberty views are committed,
-and `rebuilt` passes on them (a partial run); a whole sign-off run with them, and one `make signoff` from an empty
-folder at this commit, have not been run. The
-ECO revision `ipu_eco` is not signed off: on the base of run signoff-empty it meets hold with 10 ps of uncertainty
+One `make signoff THREADS=14` from an empty build folder at commit 3492c68 built the base and gave **SIGNOFF PASS ipu:
+29 passed** 3 h 51 min after the call started, with every own check passing (setup +3.45 ps, hold +2.54 ps, clock slew
+at every pin of the tree 77.1 ps at SS against 80 ps; run signoff-third, runs/signoff-third.rst). Its stages repeated
+those of run repeat-base one by one (the same clock-tree database, router counts and repairs), and its LEF and Liberty
+views are byte for byte the committed ones, so `rebuilt` passes in the same call. The flow repeats from run to run
+since the cell mirroring after the clock tree moved to the global-route stage (runs/flow-repeat.rst sections 1 and 2).
+The ECO revision `ipu_eco` is not signed off: on the base of run signoff-empty it meets hold with 10 ps of uncertainty
 (+2.54 ps) and setup (+4.97 ps) and passes every own check, but 15 data pins of two nets that its second round routed
 again stand at up to 113.1 ps at SS against 100 ps (`ipu_eco:electrical` in signoff/pending; best of four attempts
-100.2 ps on 4 pins, run eco-slew-update). The picture shows the base's final layout of run signoff-empty (`make
-picture`).
+100.2 ps on 4 pins, run eco-slew-update). The ECO revision of run signoff-third is not recorded
+yet. The picture shows the base's final layout of run signoff-third (`make picture`).
 
 The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a 281.88 x 187.92 um box (52,970.9 um2,
 notch 112.752 x 93.96 um), 53.3% placed utilization over the L. One RTL change has been made since, with its reason
@@ -36,44 +29,43 @@ only the nets whose pins changed (runs/route-time.rst, sections 3 to 8).
 
 ## Targets and results
 
-The base's figures on the layout that the current flow builds (run repeat-base) are in runs/flow-repeat.rst
-section 5; they differ from those below by a few ps (setup +3.45 ps, hold +2.54 ps, 75,133 cells). The table gives
-each target of the specification against the figures measured on the final layouts of run
-signoff-empty (one `make signoff` from an empty build folder at commit 2ede906, 14 threads), from the sign-off
-command and the project's own checks of that run. Figures that rest on the SRAM macros' typical-only views are
-estimates.
+The table gives each target of the specification against the figures measured on the final layouts: the base's of run
+signoff-third (one `make signoff` from an empty build folder at commit 3492c68, 14 threads), the ECO revision's of run
+signoff-empty (the same call at commit 2ede906, on that run's base), from the sign-off command and the project's own
+checks of those runs. Figures that rest on the SRAM macros' typical-only views are estimates.
 
-| target | limit | `ipu` (run signoff-empty) | `ipu_eco` (run signoff-empty) |
+| target | limit | `ipu` (run signoff-third) | `ipu_eco` (run signoff-empty) |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +0.17 ps (func; shift +5.55 ns) | +4.97 ps (func; shift +5.53 ns) |
-| hold at SS and FF, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +2.67 ps at FF | +2.54 ps at FF |
-| max transition, data | 150 ps (base), 100 ps (ECO) | 0 pins over; worst 131.7 ps at SS | **15 pins of two nets over at SS (113.1 ps), 5 at TT (103.5 ps), 8 at FF (107.0 ps)** |
-| clock pin transition, registers | 60 ps at TT | 35.1 ps, 0 of 11,292 over | 56.6 ps, 0 of 11,292 over |
-| clock transition, every tree pin (own check) | 80 ps at SS, TT and FF | 75.0 / 58.9 / 51.8 ps | 77.2 / 60.6 / 55.4 ps |
-| port register skew to the mean | 50 ps at SS, TT and FF | 21.7 / 15.7 / 16.1 ps, 0 of 984 over | 24.3 / 16.8 / 16.8 ps, 0 of 984 over |
-| changed cells (own check) | 4% of the base's 74,965 | - | 1,935 (2.58%) |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +3.45 ps (func; shift +5.55 ns) | +4.97 ps (func; shift +5.53 ns) |
+| hold at SS and FF, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +2.54 ps at FF | +2.54 ps at FF |
+| max transition, data | 150 ps (base), 100 ps (ECO) | 0 pins over; worst 119.8 ps at SS | **15 pins of two nets over at SS (113.1 ps), 5 at TT (103.5 ps), 8 at FF (107.0 ps)** |
+| clock pin transition, registers | 60 ps at TT | 43.3 ps, 0 of 11,292 over | 56.6 ps, 0 of 11,292 over |
+| clock transition, every tree pin (own check) | 80 ps at SS, TT and FF | 77.1 / 60.4 / 52.8 ps | 77.2 / 60.6 / 55.4 ps |
+| port register skew to the mean | 50 ps at SS, TT and FF | 21.1 / 15.8 / 16.2 ps, 0 of 984 over | 24.3 / 16.8 / 16.8 ps, 0 of 984 over |
+| changed cells (own check) | 4% of the base's cells | - | 1,935 (2.58%) |
 | SLVT share (own check) | <= 32% of cells | 2.47% | 2.46% |
-| hold buffers (own check) | < 8% of cell area | 4.69% (4,899 buffers) | 6.18% (6,578 buffers) |
+| hold buffers (own check) | < 8% of cell area | 4.73% (4,949 buffers) | 6.18% (6,578 buffers) |
 | static IR drop | <= 2.5% per rail | VDD 1.69%, VSS 1.66% | VDD 1.69%, VSS 1.66% |
-| power at TT, workload test | reported | 90.90 mW | 91.02 mW |
+| power at TT, workload test | reported | 90.97 mW | 91.02 mW |
 | head latency, pins to pins | <= 7 cycles | 7 cycles | 7 cycles |
 | throughput, head decisions | >= 99.5% | 100%, 100% | 100%, 100% |
 | scan shift, four-state reset (own checks) | pass | 8 chains, 7,084 cycles; pass | 8 chains, 7,084 cycles; pass |
 | frozen logic, tree, ports, pins, outline, macros | no change | - | 0 changes; 10 macros in place |
-| detailed routing, DRC, LVS | clean | pass; 729.8 mm of wire | pass; 730.2 mm of wire |
-| committed views equal the built ones | `rebuilt` | failed in the run (views of run clock-repair); pass on its views, committed since (second sign-off run, same layout) | failed in the run (views of run eco-slew-update); this run's views now committed, not judged again |
-| cells | about 50,000 | 55,742 synthesized, 74,965 final | 76,867 final |
+| detailed routing, DRC, LVS | clean | pass; 732.8 mm of wire | pass; 730.2 mm of wire |
+| committed views equal the built ones | `rebuilt` | pass in the run (the committed views are this layout's) | failed in the run (views of run eco-slew-update); this run's views now committed, not judged again |
+| cells | about 50,000 | 55,742 synthesized, 75,133 final | 76,867 final |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | same bench |
 | line and branch coverage | 90% | 100%, 100% | same bench |
 
 ## Worst paths on the final layouts
 
-From the sign-off runs of run signoff-empty (extracted parasitics, 5% derates):
+From the sign-off runs (extracted parasitics, 5% derates): the base's of run signoff-third, the ECO revision's of run
+signoff-empty:
 
 | revision | check | corner | slack | from | to |
 |---|---|---|---|---|---|
-| `ipu` | setup, func | SS | +0.17 ps | input `xb_grant[2]` | `u_vc_buffer.u_bank_v2_odd.u_macro/addr_in[3]` |
-| `ipu` | hold, both modes | FF | +2.67 ps | `u_vc_buffer.u_xbar_if.gen_vc[0].u_request.next_head_q` | `u_vc_buffer.u_route_queue.gen_vc[0].gen_entry[103].route_q[2]` (`SI`) |
+| `ipu` | setup, func | SS | +3.45 ps | `u_route.route_q_valid` | `u_route.s3_candidate_base[13]` |
+| `ipu` | hold, both modes | FF | +2.54 ps | `u_route.u_congestion.column[29].port_entries[33]` | `u_route.u_congestion.column[21].port_entries[33]` (`SI`) |
 | `ipu_eco` | setup, func | SS | +4.97 ps | `u_route.s2_view_vc[15]` | `u_route.s3_candidate_base[4]` |
 | `ipu_eco` | hold, both modes | FF | +2.54 ps | `u_route.u_congestion.column[35].port_entries[26]` | `u_route.u_congestion.broadcast_data[66]` (`SI`) |
 
@@ -87,8 +79,8 @@ coverage (in CI) and mutants, constraints by mode, RTL freeze and the outline, t
 clock buffers of their own, global routing with no overflow, detailed routing and the post-route repair with no
 violation, GDS and views of both revisions with a hand-off manifest (`make handoff`), and the scripts for the own
 sign-off checks and `make signoff`, each seen to fail on planted faults, and one `make signoff` from an empty build
-folder recorded to `runs/signoff.csv` (run signoff-empty). The base revision's layout of that run passes every own
-check and, with its views committed, gives SIGNOFF PASS (29 checks) on the same layout.
+folder at commit 3492c68 (run signoff-third) whose base gives SIGNOFF PASS (29 checks) and passes every own check in
+the same call, with its figures recorded to `runs/signoff.csv`. The flow repeats its layout from run to run.
 
 Open:
 - the ECO revision: 15 data pins of two nets over 100 ps at SS on the base of run signoff-empty (113.1 ps; 103.5 ps
@@ -96,15 +88,10 @@ Open:
   The best of four attempts is run eco-slew-update, 4 pins of one net at 100.2 ps on the earlier base; a third round
   put 3 other pins at 105.7 ps (runs/eco-trial.rst sections 10 and 11). Each round judges slew before its own route
   and nothing judges it after. Listed in `signoff/pending`;
-- one `make signoff` from an empty build folder that gives SIGNOFF PASS on the base, within 5 h: run signoff-empty
-  took 6 h 16 min at 14 threads (the base 4 h 41 min, of it detailed routing 1 h 56 min; the ECO and its sign-off
-  1 h 35 min), and a second call would not have repeated its layout (runs/flow-repeat.rst). The flow now repeats from
-  the tree stage on, builds the views in parallel and stops the router's first routes after 24 passes: about 27 min
-  less, still about 50 min over 5 h, most of the rest in the router's first passes and in the two full passes that each
-  of its four incremental routes makes (runs/flow-repeat.rst section 3). The base that the current flow builds (run
-  repeat-base) passed every sign-off check but `rebuilt`, on the earlier views, which are now replaced by its own; a
-  call from an empty folder that repeats it and gives SIGNOFF PASS has not been run, and the ECO revision has not been
-  built on this base (its committed views and figures are those of run signoff-empty);
+- the 5 h for one `make signoff` from an empty build folder: run signoff-empty took 6 h 16 min at 14 threads; run
+  signoff-third reached the base's verdict in 3 h 51 min (detailed routing 1 h 35 min, global route and its repair
+  44 min, the clock stage and the post-route repair with their routes 45 min). Most of the rest lies in the router's
+  first passes and in the two full passes that each of its incremental routes makes (runs/flow-repeat.rst section 3);
 - `signoff run --release`, which is for both revisions signed off, has not been run.
 
 ## Release 1.0
@@ -120,7 +107,8 @@ revision does not pass.
 The ECO revision (10 ps of hold uncertainty, 100 ps of data transition) is a stage on the base's final layout, `make
 eco`, with its own sign-off configuration `signoff/ipu_eco.toml`. It repairs in two rounds: round 1 on the base's
 layout and parasitics, round 2 on round 1's routed layout and its own extraction, each followed by a route of the nets
-it touched. `runs/signoff.csv` holds the figures of the sign-off runs of run signoff-empty. The tile is
+it touched. `runs/signoff.csv` holds the base's figures of run signoff-third (equal to those of run repeat-base) and the
+ECO revision's of run signoff-empty. The tile is
 one flat level, so flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
 (doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route under the
 deadlock-free VC rule.
