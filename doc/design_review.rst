@@ -92,7 +92,11 @@ project's own scripts.
        cells (2.58%, hold buffers 6.18%), met hold (+2.54 ps at FF) and
        setup (+4.97 ps), and left 15 pins of two nets over 100 ps at SS
        (113.1 ps), which its second round had read at 97.9 ps or less
-       before its route. Open until the ECO is signed off.
+       before its route. On the base of run signoff-third (ECO budget 436)
+       it changed 1,932 cells (2.57%, hold buffers 6.26%), met hold
+       (+3.00 ps at FF) and setup (+2.88 ps), and left 4 pins of one net
+       at 104.7 ps at SS, again a net that its second round routed again
+       after reading it under 98 ps. Open until the ECO is signed off.
    * - R8
      - A head read and a configuration write meet on one table in one cycle
        under the fallback that reads the tables in cycle 0.

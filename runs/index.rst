@@ -89,6 +89,8 @@ same, repair margin 16 ps (91442c4)       final         +3.45     0           +2
 same, sign-off run (rebuilt fails)        sign-off      +3.45     0           +2.54      -         0    23,722       55,742  flow-repeat
 one make signoff from empty (3492c68)     final         +3.45     0           +2.54      -         0    23,722       55,742  signoff-third
 same, base sign-off run (SIGNOFF PASS)    sign-off      +3.45     0           +2.54      -         0    23,722       55,742  signoff-third
+same, ECO in two rounds                   ECO           +2.88     -           +3.00      -         0    -            55,742  signoff-third
+same, ECO sign-off run (slew open)        sign-off      +2.88     -           +3.00      -         0    -            55,742  signoff-third
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

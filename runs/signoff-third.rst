@@ -121,3 +121,87 @@ own: ECO budget                        436 endpoints and nets, 0.6% (limit 3,005
 The worst clock pin at SS is still the crossbar output leaf buffer's
 input, ``clkbuf_leaf_0_u_vc_buffer.u_xbar_if.output_clk/A`` (77.1 ps).
 The layout picture of the README is drawn from this run's final database.
+
+4. ECO revision
+===============
+
+``make eco`` ran its two rounds on this base (75,133 standard cells, so
+the 4% allows 3,005 changed cells), from 06:14:40 to 07:20:41 with its
+GDS and views (1 h 6 min; round 1 with its route 34 min 29 s, round 2
+with its route 27 min 12 s):
+
+.. code-block:: text
+
+   eco start: hold at fast   320 endpoints under 10 ps, worst -2.46 ps, -305.9 ps in all
+   eco start: data slew over 100 ps at 268 pins on 119 nets, worst 119.8 ps
+   eco round 1: 1893 new, 4 resized, 0 moved, 1 removed cells; 1897 changed, 2.52% of 75133 base cells (limit 4%)
+   eco: 6503 nets to route again (3756 on changed pins, 2620 beside changed cells, 127 with stubs in a pin), 4609 wires removed
+   (round 2, on round 1's routed layout and its own extraction)
+   eco start: data slew over 100 ps at 29 pins on 9 nets, worst 109.1 ps
+   eco repair: data slew over 100 ps at 0 pins on 0 nets, worst 98.0 ps
+   eco round 2: 34 new, 1 resized, 0 moved, 0 removed cells; 35 changed, 0.05% of 75133 base cells (limit 4%)
+   eco: 243 nets to route again (68 on changed pins, 65 beside changed cells, 110 with stubs in a pin), 209 wires removed
+
+Round 1's route ended with 0 violations after 10,959, 351, 91, 4, 4;
+round 2's after 935, 29, 9. The ECO's sign-off run (07:20:41 to
+07:37:18, beside its own checks):
+
+.. code-block:: text
+
+   FAIL  rebuilt      ...
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 4 pins over; worst _73738_/A 0.1047 ns (at most 0.1), _73726_/A 0.1046 ns (at most 0.1)
+           fail slew/shift/SS: 4 pins over; worst _73738_/A 0.1047 ns (at most 0.1), _73726_/A 0.1046 ns (at most 0.1)
+   SIGNOFF FAIL ipu_eco (not signed off): 28 passed; failed: rebuilt; open: electrical; not applicable: antenna, levels, faults, record
+
+``rebuilt`` failed on the committed ECO views of run signoff-empty, as it
+had to; this run's ECO Liberty views are now committed (the LEF is
+unchanged). The pins over 100 ps at SS all lie on one net, read with
+``openroad`` on the ECO's final database and SPEF: ``net17724``, driven
+by ``place17724`` (BUFx5_ASAP7_75t_L), whose 3 loads stand at 104.5 to
+104.7 ps; at TT the worst data pin is 92.9 ps, at FF 92.3 ps. Round 2
+read every data pin at 98.0 ps or less after its repair, and routed this
+net again; in the same state, on round 1's extraction, its worst load
+read 93.3 ps (read by a trial of round 2 with a slew guard on the same
+round 1 layout, run eco-guard). It is the cause recorded for run
+signoff-empty (runs/signoff-empty.rst section 4): a round judges slew
+before its own route and nothing judges it after.
+
+=====================================  ==================  ==================
+figure                                 signoff-empty       signoff-third
+=====================================  ==================  ==================
+setup, func, SS                        +4.97 ps            +2.88 ps
+hold, FF, 10 ps uncertainty            +2.54 ps            +3.00 ps
+data transition over 100 ps, SS        15 pins, 113.1 ps   4 pins, 104.7 ps
+data transition over 100 ps, TT / FF   5, 103.5 / 8, 107.0 0 / 0
+register clock pin slew, TT            56.6 ps             43.5 ps
+port register skew, SS / TT / FF       24.3 / 16.8 / 16.8  23.8 / 16.3 / 14.1
+frozen kinds, macro places             0 changes, pass     0 changes, pass
+own: changed cells                     1,935 (2.58%)       1,932 (2.57%)
+own: SLVT share, hold buffer area      2.46%, 6.18%        2.43%, 6.26%
+own: clock slew, SS / TT / FF          77.2 / 60.6 / 55.4  78.9 / 61.9 / 54.1
+own: scan shift, four-state reset      pass, pass          pass, pass
+cells, final                           76,867              77,059
+power at TT, workload test             91.02 mW            91.09 mW
+=====================================  ==================  ==================
+
+The worst setup path of the ECO runs from the input ``xb_grant[0]`` to
+``u_vc_buffer.u_bank_v0_odd.u_macro/addr_in[5]``; the worst hold path at
+FF from ``u_route.pending_count[83]`` to the scan input of
+``u_route.u_congestion.column[26].port_entries[18]``.
+
+The whole call took 5 h 14 min 16 s (18,856 s) at 14 threads against the
+5 h that it is to fit in: not met, by 14 min. The ECO's part (its build
+1 h 6 min, its sign-off run 16 min 37 s) follows the base's sign-off run,
+since the two would not fit beside each other in memory (run
+eco-second).
+
+5. What is open
+===============
+
+- ``ipu_eco:electrical``: 4 pins of one net at 104.7 ps at SS on this
+  run's ECO, against the best attempt's 100.2 ps (run eco-slew-update);
+  listed in signoff/pending.
+- The 5 h for the whole call: 5 h 14 min 16 s here. The base's verdict
+  came at 3 h 51 min; the ECO's build and sign-off take 1 h 23 min after
+  it.

@@ -13,11 +13,10 @@ at every pin of the tree 77.1 ps at SS against 80 ps; run signoff-third, runs/si
 those of run repeat-base one by one (the same clock-tree database, router counts and repairs), and its LEF and Liberty
 views are byte for byte the committed ones, so `rebuilt` passes in the same call. The flow repeats from run to run
 since the cell mirroring after the clock tree moved to the global-route stage (runs/flow-repeat.rst sections 1 and 2).
-The ECO revision `ipu_eco` is not signed off: on the base of run signoff-empty it meets hold with 10 ps of uncertainty
-(+2.54 ps) and setup (+4.97 ps) and passes every own check, but 15 data pins of two nets that its second round routed
-again stand at up to 113.1 ps at SS against 100 ps (`ipu_eco:electrical` in signoff/pending; best of four attempts
-100.2 ps on 4 pins, run eco-slew-update). The ECO revision of run signoff-third is not recorded
-yet. The picture shows the base's final layout of run signoff-third (`make picture`).
+The whole call, the ECO revision `ipu_eco` included, took 5 h 14 min 16 s against 5 h. The ECO revision is not
+signed off: it meets hold with 10 ps of uncertainty (+3.00 ps) and setup (+2.88 ps) and passes every own check, but the
+3 loads of one net that its second round routed again stand at up to 104.7 ps at SS against 100 ps
+(`ipu_eco:electrical` in signoff/pending; the best of five ECO layouts is 100.2 ps, run eco-slew-update). The picture shows the base's final layout of run signoff-third (`make picture`).
 
 The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a 281.88 x 187.92 um box (52,970.9 um2,
 notch 112.752 x 93.96 um), 53.3% placed utilization over the L. One RTL change has been made since, with its reason
@@ -29,45 +28,43 @@ only the nets whose pins changed (runs/route-time.rst, sections 3 to 8).
 
 ## Targets and results
 
-The table gives each target of the specification against the figures measured on the final layouts: the base's of run
-signoff-third (one `make signoff` from an empty build folder at commit 3492c68, 14 threads), the ECO revision's of run
-signoff-empty (the same call at commit 2ede906, on that run's base), from the sign-off command and the project's own
-checks of those runs. Figures that rest on the SRAM macros' typical-only views are estimates.
+The table gives each target of the specification against the figures measured on the final layouts of run
+signoff-third (one `make signoff` from an empty build folder at commit 3492c68, 14 threads), from the sign-off command
+and the project's own checks of that run. Figures that rest on the SRAM macros' typical-only views are estimates.
 
-| target | limit | `ipu` (run signoff-third) | `ipu_eco` (run signoff-empty) |
+| target | limit | `ipu` (run signoff-third) | `ipu_eco` (run signoff-third) |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +3.45 ps (func; shift +5.55 ns) | +4.97 ps (func; shift +5.53 ns) |
-| hold at SS and FF, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +2.54 ps at FF | +2.54 ps at FF |
-| max transition, data | 150 ps (base), 100 ps (ECO) | 0 pins over; worst 119.8 ps at SS | **15 pins of two nets over at SS (113.1 ps), 5 at TT (103.5 ps), 8 at FF (107.0 ps)** |
-| clock pin transition, registers | 60 ps at TT | 43.3 ps, 0 of 11,292 over | 56.6 ps, 0 of 11,292 over |
-| clock transition, every tree pin (own check) | 80 ps at SS, TT and FF | 77.1 / 60.4 / 52.8 ps | 77.2 / 60.6 / 55.4 ps |
-| port register skew to the mean | 50 ps at SS, TT and FF | 21.1 / 15.8 / 16.2 ps, 0 of 984 over | 24.3 / 16.8 / 16.8 ps, 0 of 984 over |
-| changed cells (own check) | 4% of the base's cells | - | 1,935 (2.58%) |
-| SLVT share (own check) | <= 32% of cells | 2.47% | 2.46% |
-| hold buffers (own check) | < 8% of cell area | 4.73% (4,949 buffers) | 6.18% (6,578 buffers) |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +3.45 ps (func; shift +5.55 ns) | +2.88 ps (func; shift +5.53 ns) |
+| hold at SS and FF, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +2.54 ps at FF | +3.00 ps at FF |
+| max transition, data | 150 ps (base), 100 ps (ECO) | 0 pins over; worst 119.8 ps at SS | **4 pins of one net over at SS (104.7 ps)**; 0 at TT (92.9 ps), 0 at FF (92.3 ps) |
+| clock pin transition, registers | 60 ps at TT | 43.3 ps, 0 of 11,292 over | 43.5 ps, 0 of 11,292 over |
+| clock transition, every tree pin (own check) | 80 ps at SS, TT and FF | 77.1 / 60.4 / 52.8 ps | 78.9 / 61.9 / 54.1 ps |
+| port register skew to the mean | 50 ps at SS, TT and FF | 21.1 / 15.8 / 16.2 ps, 0 of 984 over | 23.8 / 16.3 / 14.1 ps, 0 of 984 over |
+| changed cells (own check) | 4% of the base's cells | - | 1,932 (2.57%) |
+| SLVT share (own check) | <= 32% of cells | 2.47% | 2.43% |
+| hold buffers (own check) | < 8% of cell area | 4.73% (4,949 buffers) | 6.26% (6,667 buffers) |
 | static IR drop | <= 2.5% per rail | VDD 1.69%, VSS 1.66% | VDD 1.69%, VSS 1.66% |
-| power at TT, workload test | reported | 90.97 mW | 91.02 mW |
+| power at TT, workload test | reported | 90.97 mW | 91.09 mW |
 | head latency, pins to pins | <= 7 cycles | 7 cycles | 7 cycles |
 | throughput, head decisions | >= 99.5% | 100%, 100% | 100%, 100% |
 | scan shift, four-state reset (own checks) | pass | 8 chains, 7,084 cycles; pass | 8 chains, 7,084 cycles; pass |
 | frozen logic, tree, ports, pins, outline, macros | no change | - | 0 changes; 10 macros in place |
-| detailed routing, DRC, LVS | clean | pass; 732.8 mm of wire | pass; 730.2 mm of wire |
-| committed views equal the built ones | `rebuilt` | pass in the run (the committed views are this layout's) | failed in the run (views of run eco-slew-update); this run's views now committed, not judged again |
-| cells | about 50,000 | 55,742 synthesized, 75,133 final | 76,867 final |
+| detailed routing, DRC, LVS | clean | pass; 732.8 mm of wire | pass; 733.2 mm of wire |
+| committed views equal the built ones | `rebuilt` | pass in the run (the committed views are this layout's) | failed in the run (views of run signoff-empty); this run's views now committed, not judged again |
+| cells | about 50,000 | 55,742 synthesized, 75,133 final | 77,059 final |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | same bench |
 | line and branch coverage | 90% | 100%, 100% | same bench |
 
 ## Worst paths on the final layouts
 
-From the sign-off runs (extracted parasitics, 5% derates): the base's of run signoff-third, the ECO revision's of run
-signoff-empty:
+From the sign-off runs of run signoff-third (extracted parasitics, 5% derates):
 
 | revision | check | corner | slack | from | to |
 |---|---|---|---|---|---|
 | `ipu` | setup, func | SS | +3.45 ps | `u_route.route_q_valid` | `u_route.s3_candidate_base[13]` |
 | `ipu` | hold, both modes | FF | +2.54 ps | `u_route.u_congestion.column[29].port_entries[33]` | `u_route.u_congestion.column[21].port_entries[33]` (`SI`) |
-| `ipu_eco` | setup, func | SS | +4.97 ps | `u_route.s2_view_vc[15]` | `u_route.s3_candidate_base[4]` |
-| `ipu_eco` | hold, both modes | FF | +2.54 ps | `u_route.u_congestion.column[35].port_entries[26]` | `u_route.u_congestion.broadcast_data[66]` (`SI`) |
+| `ipu_eco` | setup, func | SS | +2.88 ps | input `xb_grant[0]` | `u_vc_buffer.u_bank_v0_odd.u_macro/addr_in[5]` |
+| `ipu_eco` | hold, both modes | FF | +3.00 ps | `u_route.pending_count[83]` | `u_route.u_congestion.column[26].port_entries[18]` (`SI`) |
 
 The earlier layouts, built stage by stage, gave SIGNOFF PASS on the base (run clock-repair, setup +0.77 ps, hold
 +2.12 ps) and SIGNOFF OPEN on the ECO with 4 pins at 100.2 ps (run eco-slew-update); runs/index.rst lists them.
@@ -83,15 +80,17 @@ folder at commit 3492c68 (run signoff-third) whose base gives SIGNOFF PASS (29 c
 the same call, with its figures recorded to `runs/signoff.csv`. The flow repeats its layout from run to run.
 
 Open:
-- the ECO revision: 15 data pins of two nets over 100 ps at SS on the base of run signoff-empty (113.1 ps; 103.5 ps
-  at TT, 107.0 ps at FF), on nets that the second repair round routed again after it had read them at 97.9 ps or less.
-  The best of four attempts is run eco-slew-update, 4 pins of one net at 100.2 ps on the earlier base; a third round
-  put 3 other pins at 105.7 ps (runs/eco-trial.rst sections 10 and 11). Each round judges slew before its own route
-  and nothing judges it after. Listed in `signoff/pending`;
-- the 5 h for one `make signoff` from an empty build folder: run signoff-empty took 6 h 16 min at 14 threads; run
-  signoff-third reached the base's verdict in 3 h 51 min (detailed routing 1 h 35 min, global route and its repair
-  44 min, the clock stage and the post-route repair with their routes 45 min). Most of the rest lies in the router's
-  first passes and in the two full passes that each of its incremental routes makes (runs/flow-repeat.rst section 3);
+- the ECO revision: 4 pins of one net over 100 ps at SS (104.7 ps) on run signoff-third, a net that the second repair
+  round routed again after it had read its pins at 98.0 ps or less (runs/signoff-third.rst section 4); run
+  signoff-empty had 15 pins of two nets at up to 113.1 ps for the same reason. The best of five ECO layouts is run
+  eco-slew-update, 4 pins of one net at 100.2 ps; a third round put 3 other pins at 105.7 ps (runs/eco-trial.rst
+  sections 10 and 11). Each round judges slew before its own route and nothing judges it after. Listed in
+  `signoff/pending`;
+- the 5 h for one `make signoff` from an empty build folder: run signoff-third took 5 h 14 min 16 s at 14 threads
+  (run signoff-empty 6 h 16 min). Its base's verdict came at 3 h 51 min (detailed routing 1 h 35 min, global route and
+  its repair 44 min, the clock stage and the post-route repair with their routes 45 min), the ECO's build and sign-off
+  took 1 h 23 min after it. Most of the rest lies in the router's first passes and in the two full passes that each of
+  its incremental routes makes (runs/flow-repeat.rst section 3);
 - `signoff run --release`, which is for both revisions signed off, has not been run.
 
 ## Release 1.0
@@ -107,8 +106,7 @@ revision does not pass.
 The ECO revision (10 ps of hold uncertainty, 100 ps of data transition) is a stage on the base's final layout, `make
 eco`, with its own sign-off configuration `signoff/ipu_eco.toml`. It repairs in two rounds: round 1 on the base's
 layout and parasitics, round 2 on round 1's routed layout and its own extraction, each followed by a route of the nets
-it touched. `runs/signoff.csv` holds the base's figures of run signoff-third (equal to those of run repeat-base) and the
-ECO revision's of run signoff-empty. The tile is
+it touched. `runs/signoff.csv` holds the figures of the sign-off runs of run signoff-third. The tile is
 one flat level, so flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
 (doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route under the
 deadlock-free VC rule.
