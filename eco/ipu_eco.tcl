@@ -358,6 +358,112 @@ foreach inst $locked {
 check_placement -verbose
 
 # --------------------------------------------------------------------------
+# Guard for the nets that the last round routes again
+# --------------------------------------------------------------------------
+
+# The last round judges slew on the wires that each net had before it, and
+# the nets that it routes again come back longer: in run signoff-empty two
+# nets that round 2 read at 97.9 ps or less, and routed again because new
+# cells sat on their M1 and M2 shapes, stood at 104.2 and 113.1 ps once
+# routed; a third round by hand moved 3 other pins from 97.9 ps or less to
+# 105.7 ps (run eco-third-round). Nothing read them after the route. In
+# the last round, every net that is to be routed again and has a load pin
+# over 85 ps, 15% under the limit, gets a repeater for those pins before
+# its wires are removed, and the nets to route again are then found anew
+# for the repeaters, up to two times. On the round 1 layout of run
+# signoff-third it added 6 repeaters (one on net17724, which had read
+# 93.3 ps and came back at 104.7 ps without the guard) and the worst data
+# pin at SS went from 104.7 to 101.7 ps (run eco-guard, a partial sign-off
+# run): net15556, whose pins the round itself had changed, read 85 ps or
+# less before the route and 101.7 ps after it.
+set guard_round 2
+set reroute_slew_target 85.0
+set guard_pass 0
+
+proc guard_rerouted_slew {touched_nets} {
+  global block repeater_cell repeaters reroute_slew_target guard_pass
+  both_modes
+  sta::find_delays
+  set over_pins [dict create]
+  set rerouted_over 0
+  foreach pin [get_pins */*] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $reroute_slew_target} continue
+    if {[llength [get_property $pin clocks]] > 0} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    if {![dict exists $touched_nets [[sta::sta_to_db_net $net] getName]]} continue
+    dict lappend over_pins [get_full_name $net] $pin
+  }
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set new_names {}
+  dict for {net_name pins} $over_pins {
+    set driver [[sta::sta_to_db_net [get_nets $net_name]] getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "eco guard: net $net_name to route again over $reroute_slew_target ps has no cell driver, left as it is"
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set load_x 0.0
+    set load_y 0.0
+    foreach pin $pins {
+      set inst_box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set load_x [expr {$load_x + ([$inst_box xMin] + [$inst_box xMax]) / 2.0}]
+      set load_y [expr {$load_y + ([$inst_box yMin] + [$inst_box yMax]) / 2.0}]
+    }
+    set load_x [expr {$load_x / [llength $pins]}]
+    set load_y [expr {$load_y / [llength $pins]}]
+    set location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]]
+    while {[$block findInst eco_repeater_$repeaters] ne "NULL" || [$block findNet eco_repeater_net_$repeaters] ne "NULL"} {
+      incr repeaters
+    }
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+    insert_buffer -net [get_nets $net_name] -load_pins $pins -buffer_cell $repeater_cell -location $location \
+      -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+    # The command may add a number to the name given, so the repeater is
+    # found as the driver of its first load
+    set load_iterm [sta::sta_to_db_pin [lindex $pins 0]]
+    set repeater [[[$load_iterm getNet] getFirstOutput] getInst]
+    if {[[$repeater getMaster] getName] ne $repeater_cell} {
+      error "eco guard: the load [get_full_name [lindex $pins 0]] of $net_name is not driven by a new repeater"
+    }
+    puts [format "eco guard: repeater %s at (%.1f, %.1f) for %d pins of %s, worst %.1f ps" \
+      [$repeater getName] {*}$location [llength $pins] $net_name $worst]
+    lappend new_names [$repeater getName]
+    incr repeaters
+  }
+  puts "eco guard pass $guard_pass: [dict size $over_pins] nets to route again with a pin over $reroute_slew_target ps,\
+    [llength $new_names] repeaters"
+  if {[llength $new_names] == 0} {
+    return 0
+  }
+
+  # Only the new repeaters move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $new_names} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -instances [lmap name $new_names {get_cells $name}] -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return [llength $new_names]
+}
+
+# The changed cells and the nets to route again are found once, and again
+# after each pass of the guard
+while {1} {
+
+# --------------------------------------------------------------------------
 # Changed cells
 # --------------------------------------------------------------------------
 
@@ -548,6 +654,11 @@ foreach net [$block getNets] {
     continue
   }
   dict set touched [$net getName] 1
+}
+
+if {$round ne $guard_round || $guard_pass >= 2} break
+if {[guard_rerouted_slew $touched] == 0} break
+incr guard_pass
 }
 
 set destroyed 0

@@ -91,6 +91,7 @@ one make signoff from empty (3492c68)     final         +3.45     0           +2
 same, base sign-off run (SIGNOFF PASS)    sign-off      +3.45     0           +2.54      -         0    23,722       55,742  signoff-third
 same, ECO in two rounds                   ECO           +2.88     -           +3.00      -         0    -            55,742  signoff-third
 same, ECO sign-off run (slew open)        sign-off      +2.88     -           +3.00      -         0    -            55,742  signoff-third
+same, round 2 with slew guard (partial)   sign-off      +3.27     -           +3.00      -         0    -            55,742  signoff-third
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

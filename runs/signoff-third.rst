@@ -196,12 +196,61 @@ The whole call took 5 h 14 min 16 s (18,856 s) at 14 threads against the
 since the two would not fit beside each other in memory (run
 eco-second).
 
-5. What is open
+5. Round 2 with a slew guard (run eco-guard)
+============================================
+
+Round 2 of the ECO was run again on this run's round 1 layout and
+extraction (copies of ``round1.odb``, ``round1.spef`` and
+``round1_changes.txt``), with ``eco/ipu_eco.tcl`` given a guard ahead of
+its route: every net that the round routes again and that has a load pin
+over 85 ps, 15% under the limit, gets a repeater for those pins, and the
+nets to route again are found anew, up to two passes (run eco-guard,
+14 threads; its detailed route waited until the call had ended, by a
+wrapper that only delays ``detailed_route``):
+
+.. code-block:: text
+
+   eco round 2: 34 new, 1 resized, 0 moved, 0 removed cells; 35 changed, 0.05% of 75133 base cells (limit 4%)
+   eco guard: repeater ... for 3 pins of net17724, worst 93.3 ps
+   eco guard pass 0: 5 nets to route again with a pin over 85.0 ps, 5 repeaters
+   eco guard pass 1: 1 nets to route again with a pin over 85.0 ps, 1 repeaters
+   eco round 2: 40 new, 1 resized, 0 moved, 0 removed cells; 41 changed, 0.05% of 75133 base cells (limit 4%)
+   eco: 258 nets to route again (79 on changed pins, 70 beside changed cells, 109 with stubs in a pin), 218 wires removed
+
+The route ended with 0 violations (1,000, 34, 9, 0; 17 min 20 s). A
+partial sign-off run (``signoff run signoff/ipu_eco.toml --only
+parasitics,electrical,slack --out build/signoff/ipu_eco_guard``, not a
+sign-off):
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 217 s
+           fail slew/func/SS: 6 pins over; worst _54971_/A1 0.1017 ns (at most 0.1), u_vc_buffer.gen_channel[3].staging_data_q[198]$_DFF_P_/D 0.1017 ns (at most 0.1)
+   PASS  parasitics   3 of 3 items passed, 218 s
+   PASS  slack        36 of 36 items passed, 219 s
+   figures: period_ns=1 setup_slack_ns=0.003272 hold_slack_ns=0.002998
+   SIGNOFF PARTIAL ipu_eco (not signed off): 2 passed; open: electrical; ...
+
+``net17724`` no longer misses. The pins over now lie on ``net15556``
+(driver ``place15556``, BUFx3_ASAP7_75t_L), which round 2's first slew
+pass had given a repeater for one of its loads; its two other loads read
+85 ps or less before the route, since the guard did not name the net, and
+101.7 ps after it. The guard takes the worst pin from 104.7 to 101.7 ps
+on the same round 1 layout, with setup +3.27 ps and hold +3.00 ps, and is
+kept in the flow; the ECO Liberty views of this trial are committed with
+it (the LEF is unchanged), so that they are what the committed flow
+builds on this base. Neither the full ECO sign-off run nor the ECO's own
+checks were run on this layout.
+
+6. What is open
 ===============
 
-- ``ipu_eco:electrical``: 4 pins of one net at 104.7 ps at SS on this
-  run's ECO, against the best attempt's 100.2 ps (run eco-slew-update);
-  listed in signoff/pending.
+- ``ipu_eco:electrical``: the call's ECO left 4 pins of one net at
+  104.7 ps at SS; round 2 with the guard, 6 pins of one net at 101.7 ps;
+  the best ECO layout is still run eco-slew-update's, 100.2 ps. The nets
+  that the last round itself changes are read on parasitics that do not
+  follow the change. Listed in signoff/pending.
 - The 5 h for the whole call: 5 h 14 min 16 s here. The base's verdict
   came at 3 h 51 min; the ECO's build and sign-off take 1 h 23 min after
   it.
+- A call at the commit that adds the guard has not been run.

@@ -16,7 +16,10 @@ since the cell mirroring after the clock tree moved to the global-route stage (r
 The whole call, the ECO revision `ipu_eco` included, took 5 h 14 min 16 s against 5 h. The ECO revision is not
 signed off: it meets hold with 10 ps of uncertainty (+3.00 ps) and setup (+2.88 ps) and passes every own check, but the
 3 loads of one net that its second round routed again stand at up to 104.7 ps at SS against 100 ps
-(`ipu_eco:electrical` in signoff/pending; the best of five ECO layouts is 100.2 ps, run eco-slew-update). The picture shows the base's final layout of run signoff-third (`make picture`).
+(`ipu_eco:electrical` in signoff/pending; the best of six ECO layouts is 100.2 ps, run eco-slew-update). Since the
+call, the ECO's last round gives a repeater to every net that it routes again with a pin over 85 ps: on the call's
+round 1 layout that took the worst pin to 101.7 ps (run eco-guard, a partial run, runs/signoff-third.rst section 5),
+and the committed ECO views are that trial's; a call with it has not been run. The picture shows the base's final layout of run signoff-third (`make picture`).
 
 The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a 281.88 x 187.92 um box (52,970.9 um2,
 notch 112.752 x 93.96 um), 53.3% placed utilization over the L. One RTL change has been made since, with its reason
@@ -50,7 +53,7 @@ and the project's own checks of that run. Figures that rest on the SRAM macros' 
 | scan shift, four-state reset (own checks) | pass | 8 chains, 7,084 cycles; pass | 8 chains, 7,084 cycles; pass |
 | frozen logic, tree, ports, pins, outline, macros | no change | - | 0 changes; 10 macros in place |
 | detailed routing, DRC, LVS | clean | pass; 732.8 mm of wire | pass; 733.2 mm of wire |
-| committed views equal the built ones | `rebuilt` | pass in the run (the committed views are this layout's) | failed in the run (views of run signoff-empty); this run's views now committed, not judged again |
+| committed views equal the built ones | `rebuilt` | pass in the run (the committed views are this layout's) | failed in the run (views of run signoff-empty); the views of run eco-guard are now committed, not judged |
 | cells | about 50,000 | 55,742 synthesized, 75,133 final | 77,059 final |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | same bench |
 | line and branch coverage | 90% | 100%, 100% | same bench |
@@ -82,7 +85,8 @@ the same call, with its figures recorded to `runs/signoff.csv`. The flow repeats
 Open:
 - the ECO revision: 4 pins of one net over 100 ps at SS (104.7 ps) on run signoff-third, a net that the second repair
   round routed again after it had read its pins at 98.0 ps or less (runs/signoff-third.rst section 4); run
-  signoff-empty had 15 pins of two nets at up to 113.1 ps for the same reason. The best of five ECO layouts is run
+  signoff-empty had 15 pins of two nets at up to 113.1 ps for the same reason; with a guard on the nets that the
+  last round routes again, 6 pins of one net at 101.7 ps (run eco-guard). The best of six ECO layouts is run
   eco-slew-update, 4 pins of one net at 100.2 ps; a third round put 3 other pins at 105.7 ps (runs/eco-trial.rst
   sections 10 and 11). Each round judges slew before its own route and nothing judges it after. Listed in
   `signoff/pending`;
