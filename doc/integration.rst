@@ -24,7 +24,7 @@ wire or obstruction of the tile, and the LEF abstract leaves it open on
 every layer.
 
 The pin map below gives each port's edge, layers and span, from the LEF
-abstract of the final layout of run signoff-empty (the same abstract as run clock-repair's). Neighbouring bits alternate between the two
+abstract of the final layout of run signoff-third (the same abstract as those of runs signoff-empty and clock-repair). Neighbouring bits alternate between the two
 layers named, and every pin centre lies on a track of its layer. The
 supply pins are the tile's vertical M9 straps, 1.6 um wide at a pitch of
 21.6 um for each net, which the top level's grid must reach.
@@ -57,7 +57,7 @@ registers, so the top-level clock tree must deliver ``clk`` to the tile's
 pin with the insertion delay that the tile's timing model states.
 
 The table gives the clock insertion delay from ``clk`` to the tile's
-register and SRAM clock pins on the final layouts of run signoff-empty,
+register and SRAM clock pins on the final layouts of run signoff-third,
 one ``make signoff`` from an empty build folder (base and ECO), with extracted parasitics and without
 derates, as measured by the project's clock tree report. The ECO revision keeps the base's tree, so its figures differ
 only by the loading of its added cells.
@@ -65,9 +65,9 @@ only by the loading of its added cells.
 ==========  ================================  ================================
 corner      base, min / mean / max (ps)       ECO, min / mean / max (ps)
 ==========  ================================  ================================
-SS          499.7 / 545.6 / 569.5             504.6 / 550.7 / 575.8
-TT          373.7 / 406.6 / 423.1             377.4 / 410.1 / 427.4
-FF          301.5 / 327.9 / 344.6             304.6 / 330.4 / 347.8
+SS          500.5 / 541.0 / 567.6             500.7 / 545.7 / 572.9
+TT          374.2 / 403.4 / 421.7             374.3 / 406.6 / 425.2
+FF          302.4 / 325.3 / 342.1             302.5 / 327.7 / 342.5
 ==========  ================================  ================================
 
 The reset is synchronous and active low. It must be 0 for at least four
@@ -193,7 +193,7 @@ added and a few cells resized. Its clock tree, SRAM places, pins and
 outline are those of the base, so both revisions share one LEF abstract,
 one pin map and one floorplan at the top. Their timing models differ in
 the delays of the repaired paths. The table compares the two final
-layouts of run signoff-empty.
+layouts of run signoff-third.
 
 ==================================  ===============  ===============
 figure                              ``ipu``          ``ipu_eco``
@@ -201,15 +201,15 @@ figure                              ``ipu``          ``ipu_eco``
 hold uncertainty                    5 ps             10 ps
 data transition limit               150 ps           100 ps
 clock transition limit              80 ps            80 ps
-standard cells, fill excluded       74,965           76,867
-power at TT, workload               90.90 mW         91.02 mW
+standard cells, fill excluded       75,133           77,059
+power at TT, workload               90.97 mW         91.09 mW
 ==================================  ===============  ===============
 
 8. Power and supply
 ===================
 
 The tile draws its supply from its M9 straps (section 1). On the workload
-test at TT the base draws 90.90 mW (run signoff-empty). The ten SRAMs are counted in it at a
+test at TT the base draws 90.97 mW (run signoff-third). The ten SRAMs are counted in it at a
 fixed 35 mW (4.0 mW for each bank, 1.5 mW for each table), because their
 views carry no power, so the total is an estimate. With the M9 straps taken as ideal supplies, the static drop
 inside the tile is 1.69% on VDD and 1.66% on VSS at its worst point,
