@@ -156,7 +156,7 @@ round 2's after 935, 29, 9. The ECO's sign-off run (07:20:41 to
 
 ``rebuilt`` failed on the committed ECO views of run signoff-empty, as it
 had to; this run's ECO Liberty views are now committed (the LEF is
-unchanged). The pins over 100 ps at SS all lie on one net, read with
+unchanged). The 4 pins over 100 ps at SS all lie on one net, read with
 ``openroad`` on the ECO's final database and SPEF: ``net17724``, driven
 by ``place17724`` (BUFx5_ASAP7_75t_L), whose 3 loads stand at 104.5 to
 104.7 ps; at TT the worst data pin is 92.9 ps, at FF 92.3 ps. Round 2

@@ -14,8 +14,8 @@ those of run repeat-base one by one (the same clock-tree database, router counts
 views are byte for byte the committed ones, so `rebuilt` passes in the same call. The flow repeats from run to run
 since the cell mirroring after the clock tree moved to the global-route stage (runs/flow-repeat.rst sections 1 and 2).
 The whole call, the ECO revision `ipu_eco` included, took 5 h 14 min 16 s against 5 h. The ECO revision is not
-signed off: it meets hold with 10 ps of uncertainty (+3.00 ps) and setup (+2.88 ps) and passes every own check, but the
-3 loads of one net that its second round routed again stand at up to 104.7 ps at SS against 100 ps
+signed off: it meets hold with 10 ps of uncertainty (+3.00 ps) and setup (+2.88 ps) and passes every own check, but 4
+data pins of one net that its second round routed again stand at up to 104.7 ps at SS against 100 ps
 (`ipu_eco:electrical` in signoff/pending; the best of six ECO layouts is 100.2 ps, run eco-slew-update). Since the
 call, the ECO's last round gives a repeater to every net that it routes again with a pin over 85 ps: on the call's
 round 1 layout that took the worst pin to 101.7 ps (run eco-guard, a partial run, runs/signoff-third.rst section 5),
