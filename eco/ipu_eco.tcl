@@ -719,6 +719,19 @@ if {$total_changes > $change_limit} {
 # Detailed routing of the touched nets
 # --------------------------------------------------------------------------
 
+# Under scripts/signoff.sh, round 1 starts beside the base's sign-off run,
+# and its route, which peaked at 34 GB in run signoff-third, waits here until that run has
+# ended and the file that ECO_ROUTE_HOLD names is gone: the two side by side
+# ran out of memory (run eco-second). The wait changes nothing else.
+if {[info exists ::env(ECO_ROUTE_HOLD)] && $::env(ECO_ROUTE_HOLD) ne ""} {
+  set hold_start [clock seconds]
+  while {[file exists $::env(ECO_ROUTE_HOLD)]} {
+    after 10000
+  }
+  puts "eco round $round: detailed route waited [expr {[clock seconds] - $hold_start}] s\
+    for $::env(ECO_ROUTE_HOLD) to go"
+}
+
 set_thread_count $::env(THREADS)
 set drc_report $build_dir/reports/eco_drc_round$round.rpt
 file delete $drc_report

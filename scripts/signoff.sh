@@ -342,13 +342,28 @@ step_group() {
 
 # The own checks of a revision run beside its sign-off run, which takes
 # 16 to 19 min at 14 threads, against 16 to 23 min for the checks one
-# after another (run signoff-pass). The ECO's build waits for the base's
-# sign-off run: the two beside each other ran out of memory (run
+# after another (run signoff-pass). The ECO's build starts beside the
+# base's sign-off run, since its first round reads only the base's final
+# layout and parasitics; its detailed route, the part that takes memory,
+# waits until the base's group has ended and removed the hold file (the
+# two routes and runs beside each other ran out of memory, run
 # eco-second).
 step_group build
+eco_pid=
+if wanted build_eco; then
+  eco_hold=$row_dir/eco_route.hold
+  : > "$eco_hold"
+  (current_step=build_eco; export ECO_ROUTE_HOLD=$eco_hold; step_build_eco) &
+  eco_pid=$!
+fi
 step_group signoff scan_shift reset_four_state cell_budget clock_slew eco_budget
+if [ -n "$eco_pid" ]; then
+  rm -f "$eco_hold"
+fi
 step_group latency
-step_group build_eco
+if [ -n "$eco_pid" ]; then
+  wait "$eco_pid"
+fi
 step_group signoff_eco eco_changes eco_macro_places eco_scan_shift eco_reset_four_state eco_cell_budget eco_clock_slew
 
 # The tile is one flat level, so no path crosses a partition boundary

@@ -156,13 +156,15 @@ It builds the tile to GDS and the hand-off views, then runs `signoff run signoff
 the project's own checks on the final layout: scan shift through every chain, the four-state reset check on the final
 netlist, the cell budget (utilization, SLVT share, hold buffer area), the clock slew at every pin of the tree at every
 corner and mode (`scripts/clock_tree_report.tcl`, 80 ps) and the ECO budget count (`scripts/eco_budget.tcl`), and
-then the latency from the bench figure. It then builds the ECO revision (`make eco`), and runs `signoff run
-signoff/ipu_eco.toml --record` beside the same own checks on the ECO's final layout, with its changed-cell share
-(`scripts/eco_changes.tcl`, 4%) and the macros' places against the base (`scripts/macro_places.tcl`). The ECO waits
-for the base's sign-off run, since its router (36 GB) and that run (20 GB) do not fit in memory together. Each
-revision's GDS, views and flow reports build with `make -j 4` (`VIEW_JOBS` sets the number). It prints one line per
-check and fails unless every check passes. From an empty build folder it took 6 h 16 min at 14 threads at commit
-2ede906 (run signoff-empty); a stopped build resumes at the first stage whose inputs changed.
+then the latency from the bench figure. It builds the ECO revision (`make eco`) beside that sign-off run, and then
+runs `signoff run signoff/ipu_eco.toml --record` beside the same own checks on the ECO's final layout, with its
+changed-cell share (`scripts/eco_changes.tcl`, 4%) and the macros' places against the base
+(`scripts/macro_places.tcl`). The ECO's first detailed route waits until the base's sign-off run and checks have
+ended, since its router (34 GB at its peak in run signoff-third) and that run (up to 28 GB in use) do not fit in memory together. Each revision's GDS, views
+and flow reports build with `make -j 4` (`VIEW_JOBS` sets the number). It prints one line per check and fails unless
+every check passes. From an empty build folder it took 5 h 14 min at 14 threads at commit 3492c68, with the ECO
+built after the base's sign-off run (run signoff-third); a stopped build resumes at the first stage whose inputs
+changed.
 
 Stages, each a target with its checkpoint in `build/ipu/` and redone when the content of its inputs changes: `make
 synth`, `floorplan`, `pdn`, `place`, `cts` (clock tree and repair), `grt` (global routing and repair), `route`
