@@ -96,7 +96,11 @@ project's own scripts.
        it changed 1,932 cells (2.57%, hold buffers 6.26%), met hold
        (+3.00 ps at FF) and setup (+2.88 ps), and left 4 pins of one net
        at 104.7 ps at SS, again a net that its second round routed again
-       after reading it under 98 ps. Open until the ECO is signed off.
+       after reading it under 98 ps. Threshold swaps of the drivers after
+       the last route, which keep every wire, took run eco-guard's 6 pins
+       at 101.7 ps to 0 over 100 ps (worst 97.95 ps) with setup and hold
+       unchanged, in a partial sign-off run (run eco-swap). Open until the
+       ECO is signed off.
    * - R8
      - A head read and a configuration write meet on one table in one cycle
        under the fallback that reads the tables in cycle 0.

@@ -27,7 +27,9 @@ if {$stop ni {"" before_route}} {
 # slew than the estimate (run eco-route: hold -5.1 ps at FF on 7 endpoints
 # that the repair read at +5.0 ps, 41 data pins over 100 ps). Round 2 starts
 # from round 1's routed layout and its own extracted parasitics, and repairs
-# what is left.
+# what is left. Round 2's routed layout is extracted in turn, and
+# eco/ipu_eco_swap.tcl gives the last data pins over the slew target a
+# faster threshold flavour of their driver, which keeps every wire.
 set round 1
 if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
   set round $::env(ECO_ROUND)
@@ -41,7 +43,7 @@ if {$round eq "1"} {
   set input_db   $build_dir/round1.odb
   set spef_slow  $build_dir/round1.spef
   set spef_fast  $build_dir/round1.spef
-  set output     $build_dir/final
+  set output     $build_dir/round2
 } else {
   error "ipu_eco.tcl: unknown ECO_ROUND $round"
 }

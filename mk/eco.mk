@@ -3,7 +3,7 @@
 # ==========================================================================
 
 ECO_BUILD   := build/$(DESIGN)_eco
-ECO_SCRIPTS := eco/ipu_eco.tcl eco/margins.sdc flow/extract.tcl
+ECO_SCRIPTS := eco/ipu_eco.tcl eco/ipu_eco_swap.tcl eco/margins.sdc flow/extract.tcl
 ECO_CORNERS := ss ff
 
 # The base's database and parasitics are inputs of the stamp only. As make
@@ -24,7 +24,8 @@ $(ECO_BUILD)/eco.stamp: FORCE
 	@$(STAMP) $@ $(ECO_INPUTS) -- "$$(openroad -version)"
 
 # Round 1 on the base's layout and parasitics, its routed layout extracted
-# in a session of its own, then round 2 on those
+# in a session of its own, then round 2 on those; round 2's routed layout is
+# extracted in turn, and the threshold swaps on it give the final layout
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def &: $(ECO_BUILD)/eco.stamp
 	@mkdir -p $(ECO_BUILD)/logs
 	BUILD_DIR=$(ECO_BUILD) ECO_BASE_DIR=$(BUILD) ECO_STOP= ECO_ROUND=1 \
@@ -33,6 +34,9 @@ $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def &: $(ECO_BUILD)/eco.stamp
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/extract_round1.log flow/extract.tcl
 	BUILD_DIR=$(ECO_BUILD) ECO_BASE_DIR=$(BUILD) ECO_STOP= ECO_ROUND=2 \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/eco_round2.log eco/ipu_eco.tcl
+	EXTRACT_DB=$(ECO_BUILD)/round2.odb EXTRACT_SPEF=$(ECO_BUILD)/round2.spef \
+	  $(OPENROAD) -log $(ECO_BUILD)/logs/extract_round2.log flow/extract.tcl
+	BUILD_DIR=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/eco_swap.log eco/ipu_eco_swap.tcl
 
 # The same stage up to global routing of the touched nets
 eco-trial: $(ECO_BUILD)/before_route.odb

@@ -92,6 +92,8 @@ same, base sign-off run (SIGNOFF PASS)    sign-off      +3.45     0           +2
 same, ECO in two rounds                   ECO           +2.88     -           +3.00      -         0    -            55,742  signoff-third
 same, ECO sign-off run (slew open)        sign-off      +2.88     -           +3.00      -         0    -            55,742  signoff-third
 same, round 2 with slew guard (partial)   sign-off      +3.27     -           +3.00      -         0    -            55,742  signoff-third
+same, guard 75 ps on changed nets (part)  sign-off      -2.42     -           +2.99      -         -    -            55,742  eco-swap
+eco-guard layout, threshold swaps (part)  sign-off      +3.27     -           +3.00      -         -    -            55,742  eco-swap
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

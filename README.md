@@ -16,10 +16,13 @@ since the cell mirroring after the clock tree moved to the global-route stage (r
 The whole call, the ECO revision `ipu_eco` included, took 5 h 14 min 16 s against 5 h. The ECO revision is not
 signed off: it meets hold with 10 ps of uncertainty (+3.00 ps) and setup (+2.88 ps) and passes every own check, but 4
 data pins of one net that its second round routed again stand at up to 104.7 ps at SS against 100 ps
-(`ipu_eco:electrical` in signoff/pending; the best of six ECO layouts is 100.2 ps, run eco-slew-update). Since the
-call, the ECO's last round gives a repeater to every net that it routes again with a pin over 85 ps: on the call's
-round 1 layout that took the worst pin to 101.7 ps (run eco-guard, a partial run, runs/signoff-third.rst section 5),
-and the committed ECO views are that trial's; a call with it has not been run. The picture shows the base's final layout of run signoff-third (`make picture`).
+(the best of six ECO layouts was 100.2 ps, run eco-slew-update). Since the call, the ECO's last round gives a
+repeater to every net that it routes again with a pin over 85 ps (run eco-guard: 6 pins at 101.7 ps on the call's
+round 1 layout), and a last stage gives the driver of every data pin still over 98 ps its super-low threshold flavour,
+which keeps every wire and the extraction: on run eco-guard's layout 5 such swaps left 0 pins over 100 ps (worst
+97.95 ps at SS) with setup and hold unchanged, in a partial sign-off run (`electrical`, `parasitics`, `slack`; run
+eco-swap, runs/eco-swap.rst). The ECO's whole sign-off run has not been run on that layout. The picture shows the
+base's final layout of run signoff-third (`make picture`).
 
 The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a 281.88 x 187.92 um box (52,970.9 um2,
 notch 112.752 x 93.96 um), 53.3% placed utilization over the L. One RTL change has been made since, with its reason
@@ -86,10 +89,10 @@ Open:
 - the ECO revision: 4 pins of one net over 100 ps at SS (104.7 ps) on run signoff-third, a net that the second repair
   round routed again after it had read its pins at 98.0 ps or less (runs/signoff-third.rst section 4); run
   signoff-empty had 15 pins of two nets at up to 113.1 ps for the same reason; with a guard on the nets that the
-  last round routes again, 6 pins of one net at 101.7 ps (run eco-guard). The best of six ECO layouts is run
-  eco-slew-update, 4 pins of one net at 100.2 ps; a third round put 3 other pins at 105.7 ps (runs/eco-trial.rst
-  sections 10 and 11). Each round judges slew before its own route and nothing judges it after. Listed in
-  `signoff/pending`;
+  last round routes again, 6 pins of one net at 101.7 ps (run eco-guard). The threshold swaps that now follow the
+  last round's route took those to 0 pins over 100 ps in a partial sign-off run (run eco-swap); the ECO's whole
+  sign-off run and its own checks have not been run on a layout with the swaps, so the ECO revision is not signed
+  off;
 - the 5 h for one `make signoff` from an empty build folder: run signoff-third took 5 h 14 min 16 s at 14 threads
   (run signoff-empty 6 h 16 min). Its base's verdict came at 3 h 51 min (detailed routing 1 h 35 min, global route and
   its repair 44 min, the clock stage and the post-route repair with their routes 45 min), the ECO's build and sign-off
