@@ -99,8 +99,13 @@ project's own scripts.
        after reading it under 98 ps. Threshold swaps of the drivers after
        the last route, which keep every wire, took run eco-guard's 6 pins
        at 101.7 ps to 0 over 100 ps (worst 97.95 ps) with setup and hold
-       unchanged, in a partial sign-off run (run eco-swap). Open until the
-       ECO is signed off.
+       unchanged, in a partial sign-off run (run eco-swap). On the base of
+       run signoff-fourth (ECO budget 436) the ECO of ad275a9 changed
+       1,938 cells and left those 6 pins at 101.7 ps; with the swaps of
+       8823333 on that layout the ECO's sign-off run gave SIGNOFF PASS
+       (30 checks) with hold +3.00 ps at FF, setup +3.27 ps and every own
+       check passing (1,943 changed cells, 2.59%; hold buffers 6.26%).
+       Not yet from one call at a commit with the swap stage.
    * - R8
      - A head read and a configuration write meet on one table in one cycle
        under the fallback that reads the tables in cycle 0.

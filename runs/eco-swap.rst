@@ -134,9 +134,17 @@ interface models time.
 The stage is kept: ``make eco`` now extracts round 2's routed layout in a
 session of its own and runs ``eco/ipu_eco_swap.tcl`` on it to write
 ``final.odb`` and ``final.def``. The pending row ``ipu_eco:electrical`` is
-removed, as the sign-off run asks. Not run on this layout: the ECO's
-whole sign-off run (DRC, LVS, power, clocks and the rest) and its own
-checks; run signoff-fourth's call was built at ad275a9, before this stage.
+removed, as the sign-off run asks.
+
+The call of run signoff-fourth (at ad275a9, without this stage) built a
+round 2 layout of the MD5 of run eco-guard's, so this run's layout is the
+one that the flow with the stage builds. After that call, the ECO's whole
+sign-off run and its own checks were run on it at commit 8823333:
+``SIGNOFF PASS ipu_eco: 30 passed; not applicable: antenna, levels,
+faults, record``, and every own check passed (1,943 changed cells, 2.59%
+of the base's; SLVT share 2.44%; hold buffers 6.26% of the cell area;
+clock slew 78.9 ps; scan shift; four-state reset; macros in place),
+runs/signoff-fourth.rst section 6.
 
 =====================================  ==============  ==============  ==============
 figure (partial sign-off run)          eco-guard       guard-changed   eco-swap

@@ -94,6 +94,11 @@ same, ECO sign-off run (slew open)        sign-off      +2.88     -           +3
 same, round 2 with slew guard (partial)   sign-off      +3.27     -           +3.00      -         0    -            55,742  signoff-third
 same, guard 75 ps on changed nets (part)  sign-off      -2.42     -           +2.99      -         -    -            55,742  eco-swap
 eco-guard layout, threshold swaps (part)  sign-off      +3.27     -           +3.00      -         -    -            55,742  eco-swap
+one make signoff from empty (ad275a9)     final         +3.45     0           +2.54      -         0    23,722       55,742  signoff-fourth
+same, base sign-off run (SIGNOFF PASS)    sign-off      +3.45     0           +2.54      -         0    23,722       55,742  signoff-fourth
+same, ECO in two rounds                   ECO           +3.27     -           +3.00      -         0    -            55,742  signoff-fourth
+same, ECO sign-off run (slew open)        sign-off      +3.27     -           +3.00      -         0    -            55,742  signoff-fourth
+same, ECO with swaps (8823333, PASS)     sign-off      +3.27     -           +3.00      -         0    -            55,742  signoff-fourth
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

@@ -7,22 +7,19 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 
 ![Routed tile](doc/ipu_layout.png)
 
-One `make signoff THREADS=14` from an empty build folder at commit 3492c68 built the base and gave **SIGNOFF PASS ipu:
-29 passed** 3 h 51 min after the call started, with every own check passing (setup +3.45 ps, hold +2.54 ps, clock slew
-at every pin of the tree 77.1 ps at SS against 80 ps; run signoff-third, runs/signoff-third.rst). Its stages repeated
-those of run repeat-base one by one (the same clock-tree database, router counts and repairs), and its LEF and Liberty
-views are byte for byte the committed ones, so `rebuilt` passes in the same call. The flow repeats from run to run
-since the cell mirroring after the clock tree moved to the global-route stage (runs/flow-repeat.rst sections 1 and 2).
-The whole call, the ECO revision `ipu_eco` included, took 5 h 14 min 16 s against 5 h. The ECO revision is not
-signed off: it meets hold with 10 ps of uncertainty (+3.00 ps) and setup (+2.88 ps) and passes every own check, but 4
-data pins of one net that its second round routed again stand at up to 104.7 ps at SS against 100 ps
-(the best of six ECO layouts was 100.2 ps, run eco-slew-update). Since the call, the ECO's last round gives a
-repeater to every net that it routes again with a pin over 85 ps (run eco-guard: 6 pins at 101.7 ps on the call's
-round 1 layout), and a last stage gives the driver of every data pin still over 98 ps its super-low threshold flavour,
-which keeps every wire and the extraction: on run eco-guard's layout 5 such swaps left 0 pins over 100 ps (worst
-97.95 ps at SS) with setup and hold unchanged, in a partial sign-off run (`electrical`, `parasitics`, `slack`; run
-eco-swap, runs/eco-swap.rst). The ECO's whole sign-off run has not been run on that layout. The picture shows the
-base's final layout of run signoff-third (`make picture`).
+One `make signoff THREADS=14` from an empty build folder at commit ad275a9 took 4 h 52 min 30 s at 14 threads, within
+the 5 h, and gave **SIGNOFF PASS ipu: 29 passed** 3 h 44 min after the call started, with every own check passing
+(setup +3.45 ps, hold +2.54 ps, clock slew at every pin of the tree 77.1 ps at SS against 80 ps; run signoff-fourth,
+runs/signoff-fourth.rst). Its databases repeat those of run signoff-third stage by stage (the same MD5 sums, up to the
+ECO's final layout), and its LEF and Liberty views are byte for byte the committed ones, so `rebuilt` passes in the
+same call. The ECO revision `ipu_eco` of that call met hold with 10 ps of uncertainty (+3.00 ps) and setup (+3.27 ps)
+and passed every own check, and left `electrical` open: 6 data pins at up to 101.7 ps at SS against 100 ps. The flow
+now ends the ECO with a stage that gives the driver of every data pin still over 98 ps its super-low threshold
+flavour, which keeps every wire and the extraction (commit 8823333, runs/eco-swap.rst): on that call's ECO layout it
+made 5 swaps, and the ECO's whole sign-off run then gave **SIGNOFF PASS ipu_eco: 30 passed**, with every own check
+passing (worst data pin 97.95 ps at SS; runs/signoff-fourth.rst section 6). That ECO result rests on the call's
+layouts and the swap stage run after the call, not on one call from an empty folder at 8823333. The picture shows the
+base's final layout of run signoff-fourth (`make picture`; the same file as drawn from run signoff-third's layout).
 
 The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a 281.88 x 187.92 um box (52,970.9 um2,
 notch 112.752 x 93.96 um), 53.3% placed utilization over the L. One RTL change has been made since, with its reason
@@ -35,41 +32,43 @@ only the nets whose pins changed (runs/route-time.rst, sections 3 to 8).
 ## Targets and results
 
 The table gives each target of the specification against the figures measured on the final layouts of run
-signoff-third (one `make signoff` from an empty build folder at commit 3492c68, 14 threads), from the sign-off command
-and the project's own checks of that run. Figures that rest on the SRAM macros' typical-only views are estimates.
+signoff-fourth (one `make signoff` from an empty build folder at commit ad275a9, 14 threads), from the sign-off
+command and the project's own checks of that run; the last column is that run's ECO layout with the threshold swaps of
+commit 8823333, judged after the call. Figures that rest on the SRAM macros' typical-only views are estimates.
 
-| target | limit | `ipu` (run signoff-third) | `ipu_eco` (run signoff-third) |
-|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +3.45 ps (func; shift +5.55 ns) | +2.88 ps (func; shift +5.53 ns) |
-| hold at SS and FF, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +2.54 ps at FF | +3.00 ps at FF |
-| max transition, data | 150 ps (base), 100 ps (ECO) | 0 pins over; worst 119.8 ps at SS | **4 pins of one net over at SS (104.7 ps)**; 0 at TT (92.9 ps), 0 at FF (92.3 ps) |
-| clock pin transition, registers | 60 ps at TT | 43.3 ps, 0 of 11,292 over | 43.5 ps, 0 of 11,292 over |
-| clock transition, every tree pin (own check) | 80 ps at SS, TT and FF | 77.1 / 60.4 / 52.8 ps | 78.9 / 61.9 / 54.1 ps |
-| port register skew to the mean | 50 ps at SS, TT and FF | 21.1 / 15.8 / 16.2 ps, 0 of 984 over | 23.8 / 16.3 / 14.1 ps, 0 of 984 over |
-| changed cells (own check) | 4% of the base's cells | - | 1,932 (2.57%) |
-| SLVT share (own check) | <= 32% of cells | 2.47% | 2.43% |
-| hold buffers (own check) | < 8% of cell area | 4.73% (4,949 buffers) | 6.26% (6,667 buffers) |
-| static IR drop | <= 2.5% per rail | VDD 1.69%, VSS 1.66% | VDD 1.69%, VSS 1.66% |
-| power at TT, workload test | reported | 90.97 mW | 91.09 mW |
-| head latency, pins to pins | <= 7 cycles | 7 cycles | 7 cycles |
-| throughput, head decisions | >= 99.5% | 100%, 100% | 100%, 100% |
-| scan shift, four-state reset (own checks) | pass | 8 chains, 7,084 cycles; pass | 8 chains, 7,084 cycles; pass |
-| frozen logic, tree, ports, pins, outline, macros | no change | - | 0 changes; 10 macros in place |
-| detailed routing, DRC, LVS | clean | pass; 732.8 mm of wire | pass; 733.2 mm of wire |
-| committed views equal the built ones | `rebuilt` | pass in the run (the committed views are this layout's) | failed in the run (views of run signoff-empty); the views of run eco-guard are now committed, not judged |
-| cells | about 50,000 | 55,742 synthesized, 75,133 final | 77,059 final |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | same bench |
-| line and branch coverage | 90% | 100%, 100% | same bench |
+| target | limit | `ipu` (run signoff-fourth) | `ipu_eco` (run signoff-fourth) | `ipu_eco`, swaps (8823333) |
+|---|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +3.45 ps (func; shift +5.55 ns) | +3.27 ps (func; shift +5.53 ns) | +3.27 ps |
+| hold at SS and FF, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +2.54 ps at FF | +3.00 ps at FF | +3.00 ps at FF |
+| max transition, data | 150 ps (base), 100 ps (ECO) | 0 pins over; worst 119.8 ps at SS | **6 pins over at SS (101.7 ps)**; 0 at TT (90.9 ps), 0 at FF (92.3 ps) | 0 pins over; worst 97.95 ps at SS |
+| clock pin transition, registers | 60 ps at TT | 43.3 ps, 0 of 11,292 over | 43.5 ps, 0 of 11,292 over | 43.5 ps |
+| clock transition, every tree pin (own check) | 80 ps at SS, TT and FF | 77.1 / 60.4 / 52.8 ps | 78.9 ps at SS | 78.9 ps at SS |
+| port register skew to the mean | 50 ps at SS, TT and FF | 21.1 / 15.8 / 16.2 ps, 0 of 984 over | 23.8 / 16.3 / 14.1 ps, 0 of 984 over | 23.8 / 16.3 / 14.1 ps |
+| changed cells (own check) | 4% of the base's cells | - | 1,938 (2.58%) | 1,943 (2.59%) |
+| SLVT share (own check) | <= 32% of cells | 2.47% | 2.43% | 2.44% |
+| hold buffers (own check) | < 8% of cell area | 4.73% (4,949 buffers) | 6.26% (6,667 buffers) | 6.26% |
+| static IR drop | <= 2.5% per rail | VDD 1.69%, VSS 1.66% | VDD 1.69%, VSS 1.66% | VDD 1.69%, VSS 1.66% |
+| power at TT, workload test | reported | 90.97 mW | 91.10 mW | 91.10 mW |
+| head latency, pins to pins | <= 7 cycles | 7 cycles | 7 cycles | 7 cycles |
+| throughput, head decisions | >= 99.5% | 100%, 100% | 100%, 100% | 100%, 100% |
+| scan shift, four-state reset (own checks) | pass | 8 chains, 7,084 cycles; pass | 8 chains, 7,084 cycles; pass | pass; pass |
+| frozen logic, tree, ports, pins, outline, macros | no change | - | 0 changes; 10 macros in place | 0 changes; 10 macros in place |
+| detailed routing, DRC, LVS | clean | pass; 732.8 mm of wire | pass; 733.2 mm of wire | pass; 733.2 mm of wire |
+| committed views equal the built ones | `rebuilt` | pass in the run | pass in the run | pass (the same views) |
+| cells | about 50,000 | 55,742 synthesized, 75,133 final | 77,065 final | 77,065 final |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | same bench | same bench |
+| line and branch coverage | 90% | 100%, 100% | same bench | same bench |
 
 ## Worst paths on the final layouts
 
-From the sign-off runs of run signoff-third (extracted parasitics, 5% derates):
+From the sign-off runs of run signoff-fourth (extracted parasitics, 5% derates); the ECO with swaps has the same two
+paths at the same slacks:
 
 | revision | check | corner | slack | from | to |
 |---|---|---|---|---|---|
 | `ipu` | setup, func | SS | +3.45 ps | `u_route.route_q_valid` | `u_route.s3_candidate_base[13]` |
 | `ipu` | hold, both modes | FF | +2.54 ps | `u_route.u_congestion.column[29].port_entries[33]` | `u_route.u_congestion.column[21].port_entries[33]` (`SI`) |
-| `ipu_eco` | setup, func | SS | +2.88 ps | input `xb_grant[0]` | `u_vc_buffer.u_bank_v0_odd.u_macro/addr_in[5]` |
+| `ipu_eco` | setup, func | SS | +3.27 ps | input `xb_grant[0]` | `u_vc_buffer.u_bank_v0_odd.u_macro/addr_in[5]` |
 | `ipu_eco` | hold, both modes | FF | +3.00 ps | `u_route.pending_count[83]` | `u_route.u_congestion.column[26].port_entries[18]` (`SI`) |
 
 The earlier layouts, built stage by stage, gave SIGNOFF PASS on the base (run clock-repair, setup +0.77 ps, hold
@@ -82,22 +81,16 @@ coverage (in CI) and mutants, constraints by mode, RTL freeze and the outline, t
 clock buffers of their own, global routing with no overflow, detailed routing and the post-route repair with no
 violation, GDS and views of both revisions with a hand-off manifest (`make handoff`), and the scripts for the own
 sign-off checks and `make signoff`, each seen to fail on planted faults, and one `make signoff` from an empty build
-folder at commit 3492c68 (run signoff-third) whose base gives SIGNOFF PASS (29 checks) and passes every own check in
-the same call, with its figures recorded to `runs/signoff.csv`. The flow repeats its layout from run to run.
+folder at commit ad275a9 (run signoff-fourth) in 4 h 52 min, within the 5 h, whose base gives SIGNOFF PASS (29 checks)
+and passes every own check in the same call, with its figures recorded to `runs/signoff.csv`. The flow repeats its
+layout from run to run. The ECO revision with the threshold swaps of commit 8823333 gives SIGNOFF PASS (30 checks) and
+passes every own check on that call's ECO layout (runs/signoff-fourth.rst section 6).
 
 Open:
-- the ECO revision: 4 pins of one net over 100 ps at SS (104.7 ps) on run signoff-third, a net that the second repair
-  round routed again after it had read its pins at 98.0 ps or less (runs/signoff-third.rst section 4); run
-  signoff-empty had 15 pins of two nets at up to 113.1 ps for the same reason; with a guard on the nets that the
-  last round routes again, 6 pins of one net at 101.7 ps (run eco-guard). The threshold swaps that now follow the
-  last round's route took those to 0 pins over 100 ps in a partial sign-off run (run eco-swap); the ECO's whole
-  sign-off run and its own checks have not been run on a layout with the swaps, so the ECO revision is not signed
-  off;
-- the 5 h for one `make signoff` from an empty build folder: run signoff-third took 5 h 14 min 16 s at 14 threads
-  (run signoff-empty 6 h 16 min). Its base's verdict came at 3 h 51 min (detailed routing 1 h 35 min, global route and
-  its repair 44 min, the clock stage and the post-route repair with their routes 45 min), the ECO's build and sign-off
-  took 1 h 23 min after it. Most of the rest lies in the router's first passes and in the two full passes that each of
-  its incremental routes makes (runs/flow-repeat.rst section 3);
+- one `make signoff` from an empty build folder at a commit with the ECO's swap stage has not been run; the ECO's
+  SIGNOFF PASS rests on run signoff-fourth's layouts (its round 2 layout equals run eco-guard's, MD5) and the swap stage
+  and sign-off run made after that call. The call's own ECO verdict, at ad275a9, was SIGNOFF OPEN with 6 data pins at
+  up to 101.7 ps at SS;
 - `signoff run --release`, which is for both revisions signed off, has not been run.
 
 ## Release 1.0
@@ -113,7 +106,8 @@ revision does not pass.
 The ECO revision (10 ps of hold uncertainty, 100 ps of data transition) is a stage on the base's final layout, `make
 eco`, with its own sign-off configuration `signoff/ipu_eco.toml`. It repairs in two rounds: round 1 on the base's
 layout and parasitics, round 2 on round 1's routed layout and its own extraction, each followed by a route of the nets
-it touched. `runs/signoff.csv` holds the figures of the sign-off runs of run signoff-third. The tile is
+it touched, and ends with threshold swaps of the drivers of the last data pins over 98 ps on round 2's routed layout
+and its extraction. `runs/signoff.csv` holds the figures of the sign-off runs of run signoff-fourth. The tile is
 one flat level, so flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
 (doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route under the
 deadlock-free VC rule.
@@ -163,11 +157,13 @@ then the latency from the bench figure. It builds the ECO revision (`make eco`) 
 runs `signoff run signoff/ipu_eco.toml --record` beside the same own checks on the ECO's final layout, with its
 changed-cell share (`scripts/eco_changes.tcl`, 4%) and the macros' places against the base
 (`scripts/macro_places.tcl`). The ECO's first detailed route waits until the base's sign-off run and checks have
-ended, since its router (34 GB at its peak in run signoff-third) and that run (up to 28 GB in use) do not fit in memory together. Each revision's GDS, views
+ended, since its router (35 GB at its peak in run signoff-fourth) and that run (up to 28 GB in use) do not fit in memory together. Each revision's GDS, views
 and flow reports build with `make -j 4` (`VIEW_JOBS` sets the number). It prints one line per check and fails unless
-every check passes. From an empty build folder it took 5 h 14 min at 14 threads at commit 3492c68, with the ECO
-built after the base's sign-off run (run signoff-third); a stopped build resumes at the first stage whose inputs
-changed.
+every check passes. From an empty build folder it took 4 h 52 min 30 s at 14 threads at commit ad275a9 (run
+signoff-fourth; 5 h 14 min at 3492c68, with the ECO built after the base's sign-off run, run signoff-third); the swap
+stage of 8823333 adds an extraction and a session of about 5 min (run eco-swap), which no call at that commit has
+measured yet. A stopped build resumes at the first stage whose
+inputs changed.
 
 Stages, each a target with its checkpoint in `build/ipu/` and redone when the content of its inputs changes: `make
 synth`, `floorplan`, `pdn`, `place`, `cts` (clock tree and repair), `grt` (global routing and repair), `route`
