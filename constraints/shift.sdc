@@ -9,8 +9,11 @@ create_clock -name shift_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks shift_clk]
 set_clock_uncertainty -hold  5  [get_clocks shift_clk]
 
-# Shift mode holds the scan enable high, so every flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free. Its change between shift and capture is
+# then timed against the shift clock with the port budget below, at every
+# SE pin, clock gate test enable and SRAM enable gate that it drives, and
+# the shift paths (scan_en 1) and the capture paths (scan_en 0) are both
+# timed at 10 ns.
 
 source constraints/environment.sdc
 
