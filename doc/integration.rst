@@ -91,7 +91,13 @@ The allocator must follow the request rule of the interface specification
 * an output VC is reserved from the grant of a packet's head to the grant of
   its tail, which ``xb_req_tail`` marks, so packets never interleave on one
   output VC;
-* at most one ``xb_grant`` bit is set in a cycle.
+* at most one ``xb_grant`` bit is set in a cycle;
+* the allocator must release every output VC that this input holds in
+  every cycle in which ``rst_n`` is 0. A reset cuts every packet whose head
+  has left the tile, and the grants of cycles *A* - 1 to *A* + 1 send no
+  flit (interface specification, section 9). The next hop then holds the
+  cut packet's head without its tail, so its input port must be reset with
+  the tile.
 
 The tile ignores a grant that breaks the first two rules. With a grant in
 every cycle one VC streams at one flit per cycle.
@@ -99,7 +105,7 @@ every cycle one VC streams at one flit per cycle.
 4. Bring-up
 ===========
 
-After reset the group and local tables hold undefined values. Software must
+After power-up the group and local tables hold undefined values. Software must
 write the registers ``place``, ``ugal`` and ``glist`` and every table entry
 that data packets will use before it sends them, with configuration packets
 addressed to the port. Configuration packets may be sent at any time,

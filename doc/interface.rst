@@ -254,6 +254,8 @@ bits    field          meaning
 63:32   ``data``       write data (local table: bits 27:0)
 ======  =============  ============================================================
 
+Bits of a configuration head or command flit that no field names are ignored.
+
 A command is malformed when ``op`` = 3, ``target`` = 3, the register does
 not exist or is read-only on a write, or a local table address is above 63.
 A malformed command changes nothing and sets the reply's error flag. A
@@ -289,7 +291,8 @@ bits     field           value
 47:40    ``tag``         tag of the head
 55:48    ``count``       commands executed, malformed ones included, modulo 256
 56       ``error``       some command of the packet was malformed
-95:64    ``rdata``       data of the last read command, 0 if none
+95:64    ``rdata``       data of the last read command (a local table entry in
+                         bits 27:0, with bits 31:28 0), 0 if none
 39:32    \-              0
 63:57    \-              0
 255:96   \-              0
@@ -338,8 +341,8 @@ reply and credit in the tile. SRAM contents are kept.
 * ``xb_req``, ``xb_valid`` and ``lk_credit`` are 0 in cycles *A* + 1 to
   *R* + 1, and stay 0 after it until the tile has a flit or credit to send.
 * ``xb_grant``, ``lk_valid`` and ``cg_valid`` are ignored in cycles *A* + 2
-  to *R* + 1. A grant in cycle *A* + 1 reads its flit, which the reset then
-  discards.
+  to *R* + 1. Grants in cycles *A* - 1 to *A* + 1 read their flits, which
+  the reset discards.
 * The first credit is on ``lk_credit`` in cycle *R* + 20 (section 4.2).
 
 ``rst_n`` must be 0 for at least 4 cycles. Four cycles keep the internal
@@ -352,6 +355,12 @@ whenever ``rst_n`` is 0 and that ends no later than cycle *R* + 16. The link
 layer then holds no credits when the first credit returns, and sees all of
 them. The link layer must never reset its credit counters while ``rst_n``
 stays 1, because the tile would keep the slots that those credits stand for.
+
+A reset cuts every packet whose head has left the tile, and the grants of
+cycles *A* - 1 to *A* + 1 send no flit. The allocator must release every
+output VC that this input holds in every cycle in which ``rst_n`` is 0. The
+next hop then holds the cut packet's head without its tail, so its input port
+must be reset with the tile.
 
 10. Crossbar side
 =================
@@ -389,7 +398,8 @@ cycle.
 A granted flit appears on ``xb_flit`` and ``xb_sb`` with ``xb_valid`` = 1 for
 one cycle. Its ``xb_sb.vc`` is the output VC of its packet's route. In cycles
 without a flit, ``xb_valid`` is 0 and ``xb_flit`` and ``xb_sb`` keep their
-last values.
+last values, except that after a reset they may hold a flit that the reset
+discarded.
 
 10.4 Packet ownership
 ---------------------
@@ -437,4 +447,6 @@ head decisions                                     1 per cycle
 =================================================  ===========
 
 A head on the ``lk_`` pins in cycle 0 that finds its VC empty is requested in
-cycle 4. With a grant in cycle 5 it is on ``xb_flit`` in cycle 7.
+cycle 4. With a grant in cycle 5 it is on ``xb_flit`` in cycle 7. Every later
+flit can be requested from the fourth cycle after its cycle on the ``lk_``
+pins, and a reply from the fourth cycle after its tail's.
