@@ -114,6 +114,56 @@ repair_timing -hold -hold_margin 3 -max_buffer_percent 4
 set_dont_use $delay_cells
 unset_clock_uncertainty -hold [get_pins $macro_clock_names]
 
+# The shift mode times scan_en from the registers' mean clock arrival, and
+# its tree reaches the SE pins nearest the port within about 14 ps at FF,
+# ahead of the latest registers' clock, which the functional repair above
+# cannot see. With the enable free the hold checks of this session are
+# those of the shift mode, so a buffer and then delay cells go in front of
+# the tree at the port until every path from the enable holds
+# scan_hold_target ps at SS and FF. The target covers the ECO revision's
+# 5 ps of extra hold uncertainty.
+set scan_hold_target 10.0
+set scan_hold_cells_max 8
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set scan_pin_box [[$block findBTerm scan_en] getBBox]
+set scan_location [list [expr {([$scan_pin_box xMin] + [$scan_pin_box xMax]) / 2.0 / $dbu}] \
+                        [expr {[$scan_pin_box yMax] / double($dbu) + 2.0}]]
+proc scan_enable_hold {} {
+  set worst ""
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -from [get_ports scan_en] -path_delay min -corner $corner \
+                        -group_path_count 1 -sort_by_slack] {
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "repair: no hold path from scan_en with the enable free"
+  }
+  return $worst
+}
+
+both_modes
+set scan_hold [scan_enable_hold]
+set scan_hold_cells 0
+puts [format "repair: scan_en hold %.2f ps on the routed tree" $scan_hold]
+while {$scan_hold < $scan_hold_target && $scan_hold_cells < $scan_hold_cells_max} {
+  # The first cell drives the tree as the port did, the rest only delay
+  set scan_hold_cell [expr {$scan_hold_cells == 0 ? $buffer_cell : "HB4xp67_ASAP7_75t_L"}]
+  insert_buffer -net [get_nets scan_en] -buffer_cell $scan_hold_cell -location $scan_location \
+    -buffer_name scan_en_hold_$scan_hold_cells -net_name scan_en_hold_net_$scan_hold_cells
+  incr scan_hold_cells
+  set scan_hold [scan_enable_hold]
+  puts [format "repair: scan_en hold %.2f ps with %d cells at the port (%s last)" $scan_hold $scan_hold_cells $scan_hold_cell]
+}
+if {$scan_hold < $scan_hold_target} {
+  puts [format "repair: scan_en hold %.2f ps is under its %.1f ps target after %d cells" \
+    $scan_hold $scan_hold_target $scan_hold_cells]
+}
+functional_mode
+
 # Setup first by threshold swaps alone, which move no cell; the full
 # repair only for what they leave. The margin covers the new nets, which
 # are timed on placement estimates here: with 2 ps, 62 swaps reached

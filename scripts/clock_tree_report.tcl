@@ -288,6 +288,14 @@ puts [format "$label: skew %s ps over %d register clock pins, %s ps over %d macr
   [spread [dict get $arrivals register]] [llength [dict get $arrivals register]] \
   [spread [dict get $arrivals macro]] [llength [dict get $arrivals macro]] [spread $sinks]]
 puts "$label: insertion delay min / mean / max $insertion ps"
+# The macros' offset from the registers' mean arrival, negative where the
+# macro is clocked first, sets the hold margin of the macros' inputs
+if {[llength [dict get $arrivals register]] && [llength [dict get $arrivals macro]]} {
+  set register_mean [expr {[tcl::mathop::+ {*}[dict get $arrivals register]] / [llength [dict get $arrivals register]]}]
+  puts [format "$label: macro clock pins %+.1f to %+.1f ps from the registers' mean arrival %.1f ps" \
+    [expr {[tcl::mathfunc::min {*}[dict get $arrivals macro]] - $register_mean}] \
+    [expr {[tcl::mathfunc::max {*}[dict get $arrivals macro]] - $register_mean}] $register_mean]
+}
 if {$untimed} {
   puts "$label: $untimed register or macro clock pins have no clock arrival"
 }
