@@ -139,6 +139,14 @@ ports                                       kind      budget
 Inputs are budgeted with a ``BUFx2_ASAP7_75t_L`` driver and outputs with a
 10 fF load.
 
+``scan_en`` is held at 0 in the functional mode, so its 400 ps there are
+not timed. It changes between shift and capture under the shift clock, and
+the shift mode times it with its 4 ns at every pin that it drives: the SE
+pins of the scan flops and the clock gates, and the SRAM enable gates. The
+timing models are of the functional mode and carry no arc for it. On the
+base's final layout of run signoff-fifth its tree reaches those pins
+90.2 ps (FF) to 3.2 ns (SS) after the tile's pin.
+
 6. Hand-off views
 =================
 

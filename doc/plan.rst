@@ -126,29 +126,41 @@ The clocks of the two modes are given below. Both enter on port ``clk``.
 clock          mode   period    uncertainty (setup, hold)  ``scan_en``
 =============  =====  ========  =========================  ==================
 ``core_clk``   func   1000 ps   30 ps, 5 ps                0 by case analysis
-``shift_clk``  shift  10000 ps  30 ps, 5 ps                1 by case analysis
+``shift_clk``  shift  10000 ps  30 ps, 5 ps                free, 4 ns budget
 =============  =====  ========  =========================  ==================
 
 Every cell and net carries a 5% derate, early and late, and the macros 10%.
 
 The clock tree is built from ``clk`` with BUFx12 (LVT) at every level, in
-clusters of at most 24 sinks within 50 um, with levels balanced and a
-non-default rule (double spacing) on the root nets. Clock wires are
-estimated on M5 and routed on M4 to M7. The 608 clock gates are sinks of
+clusters of at most 24 sinks within 25 um, with levels balanced. Clock wires
+are estimated on M5 and routed on M4 to M7. The 608 clock gates are sinks of
 the upper tree, and each drives a subtree of its own. A macro clock pin
 loads 25 fF, as much as 40 register clock pins, so the ten macro clock pins
 are taken off the root before the tree is built. Each is then driven by a
-BUFx12 of its own beside the pin, fed from the net that feeds the nearest
-leaf buffer of the ungated tree, which clocks the macro at the leaf level.
-Clock wires over 50 um are rebuffered, so that every clock pin stays under
-80 ps at SS. The tree builder leaves the ungated registers and the macros
-about 40 to 60 ps ahead of the gated registers, so BUFx12 stages are added
-at the root of the ungated branch until the two mean arrivals agree within
-12 ps, or until one more stage would take the ungated mean past the gated
-one. Port budgets count from the mean arrival, so this keeps the
-macros and the port registers near it. A stage past the gated mean would
-clock the banks after the registers that write them, which costs every
-bank input another hold buffer.
+BUFx12 of its own beside the pin, fed one level above the nearest leaf
+buffer of the ungated tree: from the net that feeds that leaf buffer's
+parent, so the macro is clocked one stage ahead of the leaf's registers.
+Clock wires over 50 um are then rebuffered.
+
+The tree builder leaves the registers spread over about 120 ps at SS, the
+latest at the far corners of the L, so the rest of the tree is delayed to
+meet them. The balance target lies 25 ps below the latest register. In up
+to four rounds, every subtree whose registers all arrive more than 12 ps
+before the target gets BUFx12 stages in front of its root, as many as bring
+its registers' mean to the target without its latest register passing the
+target by more than 25 ps. A subtree that holds one macro and no register
+is aimed 35 ps ahead of the target. On the base's final layout of run
+signoff-fifth the macros are clocked 27.8 to 40.5 ps ahead of the
+registers' mean arrival at SS, 18.1 to 29.2 ps at TT and 12.4 to 22.9 ps
+at FF. This offset sets the hold margin of the macros' inputs. Port
+budgets count from the registers' mean arrival.
+
+The tree builder gives its root nets a rule of double spacing, which the
+detailed route keeps. After it, the clock stage gives every tree net with a
+pin over 70 ps at SS a second driver and a route on M5 to M7, so that every
+clock pin stays under 80 ps at SS. The clock stage, the post-route repair
+and the ECO take the double-spacing rule off every net before they route
+again, so the nets that they route are held to the layers' own spacing.
 
 The reset is synchronous. ``rst_n`` is registered once near its pin and
 fanned out through a second register stage. ``xb_req``, ``xb_valid`` and
@@ -163,6 +175,16 @@ enable tied to ``scan_en``. The gated groups are the eight congestion view
 slots, the staging registers, the tail flag rows, the route queue
 rows, the delay stages, the configuration registers and the output register.
 Bank and table ``ce`` are forced low while ``scan_en`` is 1.
+
+``scan_en`` changes only under the shift clock, and the shift mode times
+it with the 4 ns port budget. Its hold is counted from the registers' mean
+clock arrival, and its tree reaches the SE pins nearest the port before
+the clock of the latest registers (58.6 ps short on the routed tree of run
+signoff-fifth). The post-route repair therefore puts a buffer and delay
+cells between the port and the tree until every path from the enable
+holds 10 ps. On the final layout of that run a BUFx2 and two HB4xp67 gave
+37.3 ps at FF, and the tree reaches its pins 90.2 ps (FF) to 3.2 ns (SS)
+after the port.
 
 6. Floorplan
 ============

@@ -99,6 +99,9 @@ same, base sign-off run (SIGNOFF PASS)    sign-off      +3.45     0           +2
 same, ECO in two rounds                   ECO           +3.27     -           +3.00      -         0    -            55,742  signoff-fourth
 same, ECO sign-off run (slew open)        sign-off      +3.27     -           +3.00      -         0    -            55,742  signoff-fourth
 same, ECO with swaps (8823333, PASS)     sign-off      +3.27     -           +3.00      -         0    -            55,742  signoff-fourth
+grt db, scan_en hold -64.8 ps (shift)     global route  -         -           -          -         -    -            55,742  signoff-fifth
+scan_en timed, 5fabc93 then 27b9372       final         +3.45     0           +2.56      -         0    23,722       55,742  signoff-fifth
+same, base sign-off run (rebuilt fails)   sign-off      +3.45     0           +2.56      -         0    23,722       55,742  signoff-fifth
 ========================================  ============  ========  ==========  =========  ========  ===  ===========  ======  =================
 
 Area is the cell and macro area of the placed design. Hold is not judged

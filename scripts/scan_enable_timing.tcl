@@ -56,12 +56,14 @@ proc worst_path {delay corner} {
   list [get_property $end slack] [get_full_name [get_property $end endpoint]]
 }
 
+set timed 0
 foreach {label delay corner} {{setup at SS} max slow {hold at FF} min fast {hold at SS} min slow} {
   set worst [worst_path $delay $corner]
   if {[llength $worst] == 0} {
     puts "scan_en $label: no path"
     continue
   }
+  set timed 1
   lassign $worst slack endpoint
   puts [format "scan_en %s: worst slack %.2f ps at %s" $label $slack $endpoint]
 }
@@ -118,7 +120,8 @@ proc pin_arrival {pin side} {
   set values {}
   foreach edge {rise fall} {
     set value [get_property $pin arrival_${side}_$edge]
-    if {[string is double -strict $value]} {
+    # A pin held by case analysis reads an infinite arrival
+    if {[string is double -strict $value] && abs($value) < 1e20} {
       lappend values $value
     }
   }
@@ -128,37 +131,33 @@ proc pin_arrival {pin side} {
   tcl::mathfunc::$side {*}$values
 }
 
+# Under case analysis the port keeps its input delay, but no pin of the
+# tree has an arrival
 set start_min [pin_arrival $port_pin min]
 set start_max [pin_arrival $port_pin max]
-if {$start_min eq "" || $start_max eq ""} {
-  puts "scan_en delay: no arrival at the port (the enable is held by case analysis)"
+set low ""
+set high ""
+set untimed 0
+foreach pin $endpoints {
+  set early [pin_arrival $pin min]
+  set late [pin_arrival $pin max]
+  if {$early eq "" || $late eq ""} {
+    incr untimed
+    continue
+  }
+  set low [expr {$low eq "" ? $early : min($low, $early)}]
+  set high [expr {$high eq "" ? $late : max($high, $late)}]
+}
+if {$low eq "" || $start_min eq "" || $start_max eq ""} {
+  if {$timed} {
+    error "scan_enable_timing.tcl: paths start at scan_en, but its tree has no arrivals"
+  }
+  puts "scan_en delay: no arrival at the pins of the tree (the enable is held by case analysis)"
 } else {
-  set low ""
-  set high ""
-  set untimed 0
-  foreach pin $endpoints {
-    set early [pin_arrival $pin min]
-    set late [pin_arrival $pin max]
-    if {$early eq "" || $late eq ""} {
-      incr untimed
-      continue
-    }
-    set low [expr {$low eq "" ? $early : min($low, $early)}]
-    set high [expr {$high eq "" ? $late : max($high, $late)}]
-  }
-  if {$low eq ""} {
-    error "scan_enable_timing.tcl: no endpoint of scan_en has an arrival"
-  }
   puts [format "scan_en delay from the port: %.1f ps min (FF) to %.1f ps max (SS) over %d pins, %d without an arrival" \
     [expr {$low - $start_min}] [expr {$high - $start_max}] \
     [expr {[llength $endpoints] - $untimed}] $untimed]
-}
 
-# --------------------------------------------------------------------------
-# Worst paths in full
-# --------------------------------------------------------------------------
-
-if {$start_min ne ""} {
   report_checks -from [get_ports scan_en] -path_delay max -corner slow -format full_clock_expanded
   report_checks -from [get_ports scan_en] -path_delay min -corner fast -format full_clock_expanded
 }
