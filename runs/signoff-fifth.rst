@@ -169,3 +169,59 @@ The built LEF abstract equals the committed one. The three Liberty views
 of this layout were then committed, and ``signoff run signoff/ipu.toml
 --only rebuilt`` passed on them (``PASS rebuilt 4 of 4 items passed``,
 SIGNOFF PARTIAL). No whole sign-off run has judged the base with them.
+
+6. ECO revision
+===============
+
+``make eco`` started at 01:05:21, beside the base's sign-off run, on the
+base's new final layout, and ended at 02:40:08 with its GDS and views:
+
+.. code-block:: text
+
+   eco start: hold at fast   318 endpoints under 10 ps, worst -2.44 ps, -306.2 ps in all
+   eco start: data slew over 100 ps at 268 pins on 119 nets, worst 119.8 ps
+   eco round 1: 1894 new, 4 resized, 0 moved, 1 removed cells; 1898 changed, 2.53% of 75136 base cells (limit 4%)
+   eco round 1: detailed route waited 610 s for /tmp/tmp.ggwzE5zBm2/eco_route.hold to go
+   eco round 2: 31 new, 0 resized, 0 moved, 0 removed cells; 31 changed, 0.04% of 75136 base cells (limit 4%)
+   eco swap start: 6 data pins over 98 ps, worst data pin 98.1 ps
+   eco swap end: 3 cells swapped; setup at SS 5.49 ps, hold 3.14 ps (ECO margins)
+   eco swap end: 0 data pins over 98 ps, worst data pin 98.0 ps
+
+Round 1's route took 29 min 8 s (peak 34.9 GB), round 2's 23 min 29 s
+(peak 35.2 GB). The ECO's sign-off run (02:40:09 to 03:01:42, beside its
+own checks):
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 4 items passed, 2 s
+           fail views/ipu_eco/ipu_ff.lib: 11 entries differ from build/ipu_eco/views/ipu_ff.lib: ipu/scan_en/capacitance (5.4734 against 1.0271), ...
+   ...
+   SIGNOFF FAIL ipu_eco (not signed off): 29 passed; failed: rebuilt; not applicable: antenna, levels, faults, record
+
+As for the base, ``rebuilt`` compared the views of the earlier ECO layout.
+Every other check passed: setup +1.43 ps at SS (``xb_grant[1]`` to
+``u_vc_buffer.u_bank_v1_odd.u_macro/ce_in``), hold +3.14 ps at FF with
+10 ps of uncertainty (the scan input of
+``u_route.u_congestion.column[11].port_entries[2]``), the shift mode's
+setup +2.65 ns on ``scan_en``, data slew 98.0 ps at SS against 100 ps,
+register clock pin slew 42.9 ps at TT, port register skew 24.2 / 16.6 /
+14.6 ps, 91.09 mW, 733.0 mm of wire. On the ECO's final layout
+``scripts/scan_enable_timing.tcl`` with the shift constraints and the
+ECO's margins gives ``scan_en`` setup +2,647.0 ps at SS and hold
++34.10 ps at FF and +82.88 ps at SS; with the functional constraints, and
+with the shift constraints of 9178acb, no path. The own checks passed:
+1,932 changed cells (2.57%, limit 3,005), the 10 macros in place, scan
+shift through 8 chains, four-state reset, SLVT share 2.44%, hold buffers
+6.25% of the cell area, clock slew 78.9 ps at SS. The run recorded its
+figures to ``runs/signoff.csv``. The ECO's built LEF equals the committed
+one; its Liberty views were then committed, and ``signoff run
+signoff/ipu_eco.toml --only rebuilt`` passed on them (SIGNOFF PARTIAL).
+
+7. The whole call
+=================
+
+The build ran from 20:02:11 to 03:01:42, 6 h 59 min 31 s with the 3 s
+stop, against 4 h 52 min 30 s for run signoff-fourth on the earlier
+machine. Its verdicts were SIGNOFF FAIL on both revisions, each on
+``rebuilt`` alone. No whole sign-off run of either revision has been made
+with the views committed after it.

@@ -19,15 +19,15 @@ ipu_eco,bench_cycles,3113
 ipu_eco,bench_head_rate_pct,100
 ipu_eco,bench_latency_cycles,7
 ipu_eco,bench_throughput_pct,100
-ipu_eco,cell_area_um2,10875.3
+ipu_eco,cell_area_um2,10874.6
 ipu_eco,core_area_um2,52464.7
 ipu_eco,die_area_um2,52970.9
 ipu_eco,excepted_endpoints,0
-ipu_eco,exceptions,2
-ipu_eco,hold_slack_ns,0.002998
+ipu_eco,exceptions,1
+ipu_eco,hold_slack_ns,0.003144
 ipu_eco,period_ns,1
-ipu_eco,power_mw,91.0995
-ipu_eco,setup_slack_ns,0.003272
-ipu_eco,synth_cells,75133
-ipu_eco,timed_endpoints,51380
-ipu_eco,wire_length_um,733248
+ipu_eco,power_mw,91.0925
+ipu_eco,setup_slack_ns,0.001425
+ipu_eco,synth_cells,75136
+ipu_eco,timed_endpoints,63290
+ipu_eco,wire_length_um,732970

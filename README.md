@@ -11,15 +11,16 @@ The shift mode times `scan_en` against its 4 ns port budget at the 100 MHz shift
 post-route repair puts a buffer and two delay cells between the `scan_en` port and the enable's tree, so that its hold
 holds against the registers' mean clock arrival (commit 27b9372). Run signoff-fifth (runs/signoff-fifth.rst) built the
 tile from an empty build folder with `make signoff THREADS=14`: synthesis to detailed routing at 5fabc93, then, resumed
-in the same folder, the post-route repair and every later stage at 27b9372. Up to detailed routing its layout repeats
+in the same folder, the clock stage, the post-route repair and every later stage at 27b9372. Up to detailed routing its layout repeats
 those of runs signoff-third and signoff-fourth (the same MD5 sums). The base's sign-off run of that call passed every
 check but `rebuilt`, since the committed Liberty views were still those of the earlier layout (the `scan_en` pin's
 capacitance differs): **SIGNOFF FAIL ipu: 28 passed; failed: rebuilt**, with setup +3.45 ps, hold +2.56 ps, and in
 the shift mode `scan_en` setup +2.65 ns and hold +37.3 ps, and every own check passing. The views of that layout are
 now committed, and `signoff run signoff/ipu.toml --only rebuilt` passes on them; a whole sign-off run with them has not
-been run. The ECO revision has not yet been judged with `scan_en` timed: its last sign-off is that of run
-signoff-fourth's ECO layout with the threshold swaps of commit 8823333 (SIGNOFF PASS, 30 passed), on the constraints
-of that commit. The picture shows the base's final layout of run signoff-fifth (`make picture`).
+been run. The ECO revision of the same call, built on that base, failed `rebuilt` alone in the same way
+(**SIGNOFF FAIL ipu_eco: 29 passed; failed: rebuilt**), with setup +1.43 ps, hold +3.14 ps at 10 ps of uncertainty,
+data slew 98.0 ps against 100 ps, `scan_en` hold +34.1 ps, and every own check passing; its views are committed and
+pass `rebuilt` alone as well. The picture shows the base's final layout of run signoff-fifth (`make picture`).
 
 The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a 281.88 x 187.92 um box (52,970.9 um2,
 notch 112.752 x 93.96 um), 53.3% placed utilization over the L. One RTL change has been made since, with its reason
@@ -32,47 +33,45 @@ only the nets whose pins changed (runs/route-time.rst, sections 3 to 8).
 ## Targets and results
 
 The table gives each target of the specification against the figures measured on the base's final layout of run
-signoff-fifth (section 4 of its record), from the sign-off command and the project's own checks of that run. The ECO
-column is the ECO revision of run signoff-fourth with the threshold swaps of commit 8823333, judged on the constraints
-of that commit, in which the shift mode held `scan_en` at 1 (runs/signoff-fourth.rst section 6). Figures that rest on
-the SRAM macros' typical-only views are estimates.
+signoff-fifth and on the ECO revision built on it in the same call (sections 4 to 6 of its record), from the sign-off
+command and the project's own checks of that run. Figures that rest on the SRAM macros' typical-only views are
+estimates.
 
-| target | limit | `ipu` (run signoff-fifth) | `ipu_eco` (run signoff-fourth, swaps of 8823333) |
+| target | limit | `ipu` (run signoff-fifth) | `ipu_eco` (run signoff-fifth) |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +3.45 ps (func; shift +2.65 ns) | +3.27 ps (func) |
-| hold at SS and FF, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +2.56 ps at FF | +3.00 ps at FF |
-| `scan_en` in the shift mode, 4 ns budget | setup and hold >= 0 | setup +2.65 ns at SS, hold +37.3 ps at FF, +84.2 ps at SS | not timed (held at 1) |
-| max transition, data | 150 ps (base), 100 ps (ECO) | 0 pins over; worst 119.8 ps at SS | 0 pins over; worst 97.95 ps at SS |
-| clock pin transition, registers | 60 ps at TT | 43.3 ps, 0 of 11,292 over | 43.5 ps |
+| setup at SS, 5% OCV, 30 ps uncertainty | WNS >= 0 | +3.45 ps (func; shift +2.65 ns) | +1.43 ps (func; shift +2.65 ns) |
+| hold at SS and FF, both modes | >= 0 at 5 ps (base), 10 ps (ECO) | +2.56 ps at FF | +3.14 ps at FF |
+| `scan_en` in the shift mode, 4 ns budget | setup and hold >= 0 | setup +2.65 ns at SS, hold +37.3 ps at FF, +84.2 ps at SS | setup +2.65 ns at SS, hold +34.1 ps at FF, +82.9 ps at SS |
+| max transition, data | 150 ps (base), 100 ps (ECO) | 0 pins over; worst 119.8 ps at SS | 0 pins over; worst 98.0 ps at SS |
+| clock pin transition, registers | 60 ps at TT | 43.3 ps, 0 of 11,292 over | 42.9 ps, 0 of 11,292 over |
 | clock transition, every tree pin (own check) | 80 ps at SS, TT and FF | 77.1 / 60.4 / 52.8 ps | 78.9 ps at SS |
-| port register skew to the mean | 50 ps at SS, TT and FF | 21.1 / 15.8 / 16.2 ps, 0 of 984 over | 23.8 / 16.3 / 14.1 ps |
-| changed cells (own check) | 4% of the base's cells | - | 1,943 (2.59%) |
+| port register skew to the mean | 50 ps at SS, TT and FF | 21.1 / 15.8 / 16.2 ps, 0 of 984 over | 24.2 / 16.6 / 14.6 ps, 0 of 984 over |
+| changed cells (own check) | 4% of the base's cells | - | 1,932 (2.57%) |
 | SLVT share (own check) | <= 32% of cells | 2.47% | 2.44% |
-| hold buffers (own check) | < 8% of cell area | 4.73% (4,949 buffers) | 6.26% |
+| hold buffers (own check) | < 8% of cell area | 4.73% (4,949 buffers) | 6.25% (6,664 buffers) |
 | static IR drop | <= 2.5% per rail | VDD 1.69%, VSS 1.66% | VDD 1.69%, VSS 1.66% |
-| power at TT, workload test | reported | 90.97 mW | 91.10 mW |
+| power at TT, workload test | reported | 90.97 mW | 91.09 mW |
 | head latency, pins to pins | <= 7 cycles | 7 cycles | 7 cycles |
 | throughput, head decisions | >= 99.5% | 100%, 100% | 100%, 100% |
-| scan shift, four-state reset (own checks) | pass | 8 chains, 7,084 cycles; pass | pass; pass |
+| scan shift, four-state reset (own checks) | pass | 8 chains, 7,084 cycles; pass | 8 chains, 7,084 cycles; pass |
 | frozen logic, tree, ports, pins, outline, macros | no change | - | 0 changes; 10 macros in place |
-| detailed routing, DRC, LVS | clean | pass; 732.8 mm of wire | pass; 733.2 mm of wire |
-| committed views equal the built ones | `rebuilt` | **fail in the run** (views of the earlier layout); pass after they were committed (`--only rebuilt`) | pass |
-| cells | about 50,000 | 55,742 synthesized, 75,136 final | 77,065 final |
+| detailed routing, DRC, LVS | clean | pass; 732.8 mm of wire | pass; 733.0 mm of wire |
+| committed views equal the built ones | `rebuilt` | **fail in the run** (views of the earlier layout); pass after they were committed (`--only rebuilt`) | the same |
+| cells | about 50,000 | 55,742 synthesized, 75,136 final | 77,060 final |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | same bench |
 | line and branch coverage | 90% | 100%, 100% | same bench |
 
 ## Worst paths on the final layouts
 
-From the base's sign-off run of run signoff-fifth and the ECO's of run signoff-fourth with the swaps of 8823333
-(extracted parasitics, 5% derates):
+From the sign-off runs of run signoff-fifth (extracted parasitics, 5% derates):
 
 | revision | check | corner | slack | from | to |
 |---|---|---|---|---|---|
 | `ipu` | setup, func | SS | +3.45 ps | `u_route.route_q_valid` | `u_route.s3_candidate_base[13]` |
 | `ipu` | hold, both modes | FF | +2.56 ps | `u_route.u_congestion.column[29].port_entries[33]` | `u_route.u_congestion.column[21].port_entries[33]` (`SI`) |
 | `ipu` | setup, shift | SS | +2.65 ns | input `scan_en` | `u_vc_buffer.u_route_queue.gen_vc[3].gen_entry[108].route_q[3]` (`SE`) |
-| `ipu_eco` | setup, func | SS | +3.27 ps | input `xb_grant[0]` | `u_vc_buffer.u_bank_v0_odd.u_macro/addr_in[5]` |
-| `ipu_eco` | hold, both modes | FF | +3.00 ps | `u_route.pending_count[83]` | `u_route.u_congestion.column[26].port_entries[18]` (`SI`) |
+| `ipu_eco` | setup, func | SS | +1.43 ps | input `xb_grant[1]` | `u_vc_buffer.u_bank_v1_odd.u_macro/ce_in` |
+| `ipu_eco` | hold, both modes | FF | +3.14 ps | `u_route.pending_count[25]` | `u_route.u_congestion.column[11].port_entries[2]` (`SI`) |
 
 The earlier layouts, built stage by stage, gave SIGNOFF PASS on the base (run clock-repair, setup +0.77 ps, hold
 +2.12 ps) and SIGNOFF OPEN on the ECO with 4 pins at 100.2 ps (run eco-slew-update); runs/index.rst lists them.
@@ -84,17 +83,15 @@ coverage (in CI) and mutants, constraints by mode with `scan_en` timed in the sh
 the clock tree with the macros on clock buffers of their own, global routing with no overflow, detailed routing and
 the post-route repair with no violation, GDS and views of both revisions with a hand-off manifest (`make handoff`), and
 the scripts for the own sign-off checks and `make signoff`, each seen to fail on planted faults. The base of run
-signoff-fifth passes every check of the sign-off command but `rebuilt` and every own check, with its figures recorded to
-`runs/signoff.csv`; its views are committed and pass `rebuilt` alone. The flow repeats its layout from run to run.
+signoff-fifth and its ECO revision pass every check of the sign-off command but `rebuilt` and every own check, with
+their figures recorded to `runs/signoff.csv`; their views are committed and pass `rebuilt` alone. The flow repeats its layout from run to run.
 
 Open:
-- the base has no SIGNOFF PASS on one whole sign-off run at the current constraints: run signoff-fifth's run failed
-  `rebuilt` only, on the views of the earlier layout, which are now replaced;
-- the ECO revision has not been judged with `scan_en` timed, and its last layout (run signoff-fourth with the swaps of
-  8823333) was built on the base of that run, without the cells at the `scan_en` port;
+- neither revision has SIGNOFF PASS on one whole sign-off run at the current constraints: run signoff-fifth's runs
+  failed `rebuilt` only, on the views of the earlier layouts, which are now replaced;
 - run signoff-fifth was stopped after detailed routing and resumed at 27b9372, so it is not one call at one commit; on
   this machine its detailed routing alone took 2 h 34 min (1 h 30 min in run signoff-fourth on the earlier machine),
-  and the build took longer than 5 h;
+  and the whole build and sign-off 6 h 59 min, against the 5 h;
 - `signoff run --release`, which is for both revisions signed off, has not been run.
 
 ## Hand-off
@@ -102,15 +99,13 @@ Open:
 The hand-off is the pair of final layouts of run signoff-fifth (runs/signoff-fifth.rst): the base revision `ipu` and
 the ECO revision `ipu_eco`, each with its GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF and SDC per mode,
 collected with a manifest by `make handoff`. The LEF and Liberty views of both revisions are committed under `views/`
-and equal the built ones (`rebuilt`). No release tag has been made. Until the ECO revision of run signoff-fifth is
-judged, the ECO layout at hand is run signoff-fourth's with the swaps of 8823333, whose base lacks the cells at the
-`scan_en` port, so the two revisions of the hand-off are not yet one pair; what is open is listed above.
+and equal the built ones (`rebuilt` alone). No release tag has been made. What is open is listed above.
 
 The ECO revision (10 ps of hold uncertainty, 100 ps of data transition) is a stage on the base's final layout, `make
 eco`, with its own sign-off configuration `signoff/ipu_eco.toml`. It repairs in two rounds: round 1 on the base's
 layout and parasitics, round 2 on round 1's routed layout and its own extraction, each followed by a route of the nets
 it touched, and ends with threshold swaps of the drivers of the last data pins over 98 ps on round 2's routed layout
-and its extraction. `runs/signoff.csv` holds the base figures of run signoff-fifth and the ECO figures of run signoff-fourth. The tile is
+and its extraction. `runs/signoff.csv` holds the figures of the sign-off runs of run signoff-fifth. The tile is
 one flat level, so flat timing across a hierarchy does not apply. The known weaknesses are listed in the review table
 (doc/design_review.rst), among them that the congestion view's entries for VCs 1 to 3 never change a route under the
 deadlock-free VC rule.
@@ -163,8 +158,8 @@ changed-cell share (`scripts/eco_changes.tcl`, 4%) and the macros' places agains
 ended, since its router (35 GB at its peak in run signoff-fourth) and that run (up to 28 GB in use) do not fit in memory together. Each revision's GDS, views
 and flow reports build with `make -j 4` (`VIEW_JOBS` sets the number). It prints one line per check and fails unless
 every check passes. From an empty build folder it took 4 h 52 min 30 s at 14 threads at commit ad275a9 on an earlier
-machine (run signoff-fourth); on the present one, run signoff-fifth reached the base's verdict 5 h 23 min after it
-started, with detailed routing alone at 2 h 34 min. The swap stage adds an extraction and a session of about 5 min
+machine (run signoff-fourth); on the present one, run signoff-fifth took 6 h 59 min, with the base's verdict 5 h
+23 min after the start and detailed routing alone at 2 h 34 min. The swap stage adds an extraction and a session of about 5 min
 (run eco-swap). A stopped build resumes at the first stage whose
 inputs changed.
 
