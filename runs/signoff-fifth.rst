@@ -223,5 +223,21 @@ signoff/ipu_eco.toml --only rebuilt`` passed on them (SIGNOFF PARTIAL).
 The build ran from 20:02:11 to 03:01:42, 6 h 59 min 31 s with the 3 s
 stop, against 4 h 52 min 30 s for run signoff-fourth on the earlier
 machine. Its verdicts were SIGNOFF FAIL on both revisions, each on
-``rebuilt`` alone. No whole sign-off run of either revision has been made
-with the views committed after it.
+``rebuilt`` alone.
+
+8. Sign-off runs with the new views
+===================================
+
+With the views of both layouts committed (74c73f5), ``signoff run
+signoff/ipu.toml -j 8`` and ``signoff run signoff/ipu_eco.toml -j 6`` were
+started side by side on the call's final layouts at 03:03:00, each with an
+output folder of its own. The base's ended at 03:35:
+
+.. code-block:: text
+
+   SIGNOFF PASS ipu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every item other than ``rebuilt`` and ``record`` reads word for word as in
+the call's run. ``record``, not applicable in the call's run, which wrote
+the figures, compared ``runs/signoff.csv`` with them and passed. The
+ECO's run had not ended when this record was written.
