@@ -240,4 +240,9 @@ output folder of its own. The base's ended at 03:35:
 Every item other than ``rebuilt`` and ``record`` reads word for word as in
 the call's run. ``record``, not applicable in the call's run, which wrote
 the figures, compared ``runs/signoff.csv`` with them and passed. The
-ECO's run had not ended when this record was written.
+ECO's run ended at 03:43, with the same holding against the ECO's call
+run:
+
+.. code-block:: text
+
+   SIGNOFF PASS ipu_eco: 31 passed; not applicable: antenna, levels, faults

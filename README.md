@@ -21,7 +21,8 @@ been run. The ECO revision of the same call, built on that base, failed `rebuilt
 (**SIGNOFF FAIL ipu_eco: 29 passed; failed: rebuilt**), with setup +1.43 ps, hold +3.14 ps at 10 ps of uncertainty,
 data slew 98.0 ps against 100 ps, `scan_en` hold +34.1 ps, and every own check passing; its views are committed and
 pass `rebuilt` alone as well. With the new views committed, a whole sign-off run of the base on the call's final
-layout (at commit 74c73f5) gave **SIGNOFF PASS ipu: 30 passed**. The picture shows the base's final layout of run signoff-fifth (`make picture`).
+layout (at commit 74c73f5) gave **SIGNOFF PASS ipu: 30 passed**, and one of the ECO revision **SIGNOFF PASS ipu_eco:
+31 passed**. The picture shows the base's final layout of run signoff-fifth (`make picture`).
 
 The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a 281.88 x 187.92 um box (52,970.9 um2,
 notch 112.752 x 93.96 um), 53.3% placed utilization over the L. One RTL change has been made since, with its reason
@@ -88,9 +89,8 @@ signoff-fifth and its ECO revision pass every check of the sign-off command but 
 their figures recorded to `runs/signoff.csv`; their views are committed and pass `rebuilt` alone. The flow repeats its layout from run to run.
 
 Open:
-- the call's own sign-off runs failed `rebuilt` only, on the views of the earlier layouts; the base's SIGNOFF PASS
-  comes from a whole sign-off run made after the call on its layout with the views committed, and the ECO revision's
-  such run had not ended when this was written down;
+- the call's own sign-off runs failed `rebuilt` only, on the views of the earlier layouts; the SIGNOFF PASS of both
+  revisions comes from whole sign-off runs made after the call on its layouts, with the views committed;
 - run signoff-fifth was stopped after detailed routing and resumed at 27b9372, so it is not one call at one commit; on
   this machine its detailed routing alone took 2 h 34 min (1 h 30 min in run signoff-fourth on the earlier machine),
   and the whole build and sign-off 6 h 59 min, against the 5 h;
