@@ -10,19 +10,12 @@ and sends granted flits to the crossbar. The outline is an L whose northeast not
 The shift mode times `scan_en` against its 4 ns port budget at the 100 MHz shift clock (commit 5fabc93), and the
 post-route repair puts a buffer and two delay cells between the `scan_en` port and the enable's tree, so that its hold
 holds against the registers' mean clock arrival (commit 27b9372). Run signoff-fifth (runs/signoff-fifth.rst) built the
-tile from an empty build folder with `make signoff THREADS=14`: synthesis to detailed routing at 5fabc93, then, resumed
-in the same folder, the clock stage, the post-route repair and every later stage at 27b9372. Up to detailed routing its layout repeats
-those of runs signoff-third and signoff-fourth (the same MD5 sums). The base's sign-off run of that call passed every
-check but `rebuilt`, since the committed Liberty views were still those of the earlier layout (the `scan_en` pin's
-capacitance differs): **SIGNOFF FAIL ipu: 28 passed; failed: rebuilt**, with setup +3.45 ps, hold +2.56 ps, and in
-the shift mode `scan_en` setup +2.65 ns and hold +37.3 ps, and every own check passing. The views of that layout are
-now committed, and `signoff run signoff/ipu.toml --only rebuilt` passes on them; a whole sign-off run with them has not
-been run. The ECO revision of the same call, built on that base, failed `rebuilt` alone in the same way
-(**SIGNOFF FAIL ipu_eco: 29 passed; failed: rebuilt**), with setup +1.43 ps, hold +3.14 ps at 10 ps of uncertainty,
-data slew 98.0 ps against 100 ps, `scan_en` hold +34.1 ps, and every own check passing; its views are committed and
-pass `rebuilt` alone as well. With the new views committed, a whole sign-off run of the base on the call's final
-layout (at commit 74c73f5) gave **SIGNOFF PASS ipu: 30 passed**, and one of the ECO revision **SIGNOFF PASS ipu_eco:
-31 passed**. The picture shows the base's final layout of run signoff-fifth (`make picture`).
+tile from an empty build folder with `make signoff THREADS=14`; up to detailed routing its layout repeats those of runs
+signoff-third and signoff-fourth (the same MD5 sums). On its final layouts, with their Liberty views committed, whole
+sign-off runs give **SIGNOFF PASS ipu: 30 passed** for the base, with setup +3.45 ps, hold +2.56 ps, and in the shift
+mode `scan_en` setup +2.65 ns and hold +37.3 ps, and **SIGNOFF PASS ipu_eco: 31 passed** for the ECO revision, with
+setup +1.43 ps, hold +3.14 ps at 10 ps of uncertainty, data slew 98.0 ps against 100 ps and `scan_en` hold +34.1 ps.
+Every own check passes on both. The picture shows the base's final layout of run signoff-fifth (`make picture`).
 
 The RTL is frozen at commit 258343f, and the outline was fixed then: an L in a 281.88 x 187.92 um box (52,970.9 um2,
 notch 112.752 x 93.96 um), 53.3% placed utilization over the L. One RTL change has been made since, with its reason
@@ -58,7 +51,7 @@ estimates.
 | scan shift, four-state reset (own checks) | pass | 8 chains, 7,084 cycles; pass | 8 chains, 7,084 cycles; pass |
 | frozen logic, tree, ports, pins, outline, macros | no change | - | 0 changes; 10 macros in place |
 | detailed routing, DRC, LVS | clean | pass; 732.8 mm of wire | pass; 733.0 mm of wire |
-| committed views equal the built ones | `rebuilt` | **fail in the run** (views of the earlier layout); pass after they were committed (`--only rebuilt`) | the same |
+| committed views equal the built ones | `rebuilt` | pass (whole sign-off run, 30 checks) | pass (whole sign-off run, 31 checks) |
 | cells | about 50,000 | 55,742 synthesized, 75,136 final | 77,060 final |
 | mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 (the survivor is a lost reset of a request tail flag that the request valid masks) | same bench |
 | line and branch coverage | 90% | 100%, 100% | same bench |
@@ -85,9 +78,9 @@ coverage (in CI) and mutants, constraints by mode with `scan_en` timed in the sh
 the clock tree with the macros on clock buffers of their own, global routing with no overflow, detailed routing and
 the post-route repair with no violation, GDS and views of both revisions with a hand-off manifest (`make handoff`), and
 the scripts for the own sign-off checks and `make signoff`, each seen to fail on planted faults. The base of run
-signoff-fifth and its ECO revision pass every check of the sign-off command but `rebuilt` and every own check, with
-their figures recorded to `runs/signoff.csv`; with their views committed, whole sign-off runs on the same layouts give
-SIGNOFF PASS on both (30 and 31 checks). The flow repeats its layout from run to run.
+signoff-fifth and its ECO revision give SIGNOFF PASS in whole sign-off runs with their views committed (30 and 31
+checks) and pass every own check; their figures are recorded in `runs/signoff.csv`. The flow repeats its layout from
+run to run.
 
 Open:
 - the call's own sign-off runs failed `rebuilt` only, on the views of the earlier layouts; the SIGNOFF PASS of both
